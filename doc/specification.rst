@@ -1,0 +1,377 @@
+..
+   ------------------------------------------------------------------
+   specification.rst    Specification of the sort slice
+   ------------------------------------------------------------------
+
+==========================
+Sort Slice Specification
+==========================
+
+1. Design
+=========
+
+The sort slice sorts batches of up to 512 key records by their 48-bit
+prefix, orders equal prefixes by a 64-bit suffix fetched from the
+neighbouring column buffer and then by row index, and gathers up to four
+64-bit payload columns into the sorted order. A columnar analytics
+accelerator carries sixteen slices. The slice is built in ASAP7 with a
+1.25 ns core clock, signed off for setup at SS (0.63 V, 100 C) and for hold
+at SS, TT and FF.
+
+The slice is one flat level, ``sort_slice``. A partition would shorten no
+path, because each of the two hard structures (the merge loop and the gather
+read path) sits inside one unit, and it would add abstracts, flat timing and
+a split drop budget. What is seen at the ports and registers is given in the
+Sort Slice Interface, which this document does not repeat.
+
+2. Units
+========
+
+2.1 Overview
+------------
+
+The slice has five units on the core clock and one on the APB clock, listed
+below with their SRAMs.
+
+================ ================ ========================== ===============================================
+Unit             Module           Macros                     Function
+================ ================ ========================== ===============================================
+Run buffer       ``run_buffer``   4 x ``fakeram_256x64``     Ping-pong run storage, batch descriptors
+Merge tree       ``merge_tree``   none                       ``FAN_IN`` leaf queues, ``FAN_IN - 1`` nodes
+Tie resolver     ``tie_resolver`` none                       Tie groups of up to eight, suffix fetch
+Index buffer     ``index_buffer`` 2 x ``fakeram7_128x64``    Ping-pong store of sorted row indices
+Gather           ``gather``       8 x ``fakeram_256x64``     Payload load, bank scheduler, reorder buffer
+Registers        ``apb_registers`` none                      APB slave, crossings, framing counter
+================ ================ ========================== ===============================================
+
+Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
+``sram_128x64`` around the macros, ``clock_gate`` around ``ICGx1_ASAP7_75t_R``,
+``sync_cell`` for a two-stage synchronizer and ``reset_sync`` for a reset. The
+RTL instantiates no other kit cell.
+
+2.2 Batch pipeline
+------------------
+
+Batches overlap in three stages. While batch N+2 arrives into one run-buffer
+half, batch N+1 is merged from the other half into one index-buffer half,
+and batch N is gathered from the other index half. Payload columns of batch
+N+1 are loaded into the gather banks as batch N frees their column regions.
+
+Up to four batches are in flight, so the configuration is bound to each
+batch. When a batch's first run record is accepted, the batch size and
+column count held by the core are captured with a batch number into a batch
+descriptor. The descriptor travels with the run-buffer half, then with the
+index-buffer half to the gather, and through a three-entry queue to the
+payload loader. In steady state the loader works one batch ahead of the
+gather and at most two further batches have started, so three entries hold
+every descriptor that the loader still needs. A fourth batch's first record
+waits until an entry is free.
+
+Each buffer changes owner by a handshake: a run half from ingest to merge
+and back, an index half from the tie resolver to the gather and back, and
+each gather column region from the loader to the reader and back. The
+protocol is model-checked (section 11.2).
+
+2.3 Run buffer and merge tree
+-----------------------------
+
+Each run-buffer half is one 512-word space over two SRAMs, interleaved by
+address (word a lies in SRAM a mod 2). A batch has one to ``FAN_IN`` runs,
+packed end to end with a start pointer per run, and ends at the record count
+in its descriptor. Runs may be of any length, so every fan-in from 4 to 12
+and every batch size fits. A leaf without a run in the batch is empty from
+the start.
+
+Each leaf keeps a prefetch queue of four records. Each SRAM performs one
+refill read per cycle, for the leaf with the fewest queued records among
+those whose next record it holds. A single draining run alternates between
+the two SRAMs, so the root rate of one record per cycle holds.
+
+A compare-select node compares the 48-bit prefixes at the heads of its two
+inputs, moves the smaller into its two-entry output queue and pops that
+input. On equal prefixes the lower input goes first, so records of equal
+prefix leave in run order and then in arrival order. Compare, select and pop
+form a one-cycle loop at every node. A node decides from its own registered
+queue state and the registered heads of its children, so no ready signal
+crosses more than one level.
+
+The root compares each prefix with the previous one of the same batch and
+flags equality, counts records against the descriptor, and marks the batch's
+first and last records. The previous prefix is cleared at each batch start,
+so no tie group spans two batches.
+
+``FAN_IN`` is a parameter from 4 to 12. For a fan-in that is not a power of
+two the tree is unbalanced, with the leaves in run order.
+
+2.4 Tie resolver
+----------------
+
+The tie resolver holds one record back to see whether the next one has the
+same prefix. A record with no equal neighbour passes straight on, and the
+batch's last record releases the held record and closes any open group.
+
+A group of two to eight records is kept in an eight-entry group buffer. A
+suffix request is issued for each member, responses are matched by their
+echoed row, and the group is ordered by (suffix, row) once all responses are
+in. A group of more than eight is written in merge order, each member is
+marked, and the batch's count of such groups is kept for its report. The
+merge tree stalls while a group is resolved.
+
+Row indices are local to the batch, so 9 bits are used. They are written as
+16-bit entries, four per 64-bit word, into the filling index-buffer half.
+An entry holds the row in bits [8:0] and the tie mark in bit 15.
+
+2.5 Gather
+----------
+
+Payload columns arrive column-major, four consecutive rows per 256-bit beat.
+Row r of column c is stored in bank (r mod 8) at address c x 64 + floor(r /
+8), so the eight 256-word banks hold one batch of four columns, and each
+load beat writes four different banks. Column region c (addresses c x 64 to
+c x 64 + 63 of every bank) of batch N+1 is loaded once column c of batch N
+has been read out.
+
+The readout walks the sorted indices four at a time. Each index becomes a
+request (bank, address, sequence number) in a 16-entry window. Each cycle
+the scheduler issues at most one access per bank, oldest request first, and
+a pending payload write takes the bank ahead of reads. Read data is
+registered beside its bank and written into a 32-entry reorder buffer by
+sequence number modulo 32. A beat leaves in order once its four values are
+present. A reorder slot is allocated at window insert and freed on the edge
+its beat leaves, so the window, not the reorder buffer, limits the requests
+in flight.
+
+The stages from index read to gathered beat are listed below, eight cycles
+without conflicts.
+
+===== ===============================================
+Cycle Stage
+===== ===============================================
+1     Index SRAM read
+2     Index register, bank and address decode
+3     Window insert and per-bank pick
+4     Bank address register beside the bank
+5     Bank SRAM read
+6     Read data register beside the bank
+7     Reorder buffer write
+8     Output register, ``gather_valid`` asserted
+===== ===============================================
+
+3. Memories
+===========
+
+The slice uses fourteen kit macros, listed below. Their Liberty is
+typical-only, so every SRAM timing arc is derated by 10% and the figures that
+rest on them are estimates.
+
+============ =================== ===== ============== ====================================
+Group        Macro               Count Size (um)      Use
+============ =================== ===== ============== ====================================
+Run buffer   ``fakeram_256x64``  4     16.72 x 42.0   Two halves of two SRAMs
+Index buffer ``fakeram7_128x64`` 2     16.72 x 21.6   One half each, 512 x 16-bit entries
+Gather banks ``fakeram_256x64``  8     16.72 x 42.0   Bank r mod 8, 64 rows x 4 columns
+============ =================== ===== ============== ====================================
+
+The project writes the behavioural model of both macros, because the kit's
+``fakeram7_128x64`` model is an empty stub and its ``fakeram_256x64`` model ORs
+each write into the old word. Both models write the new word and give read
+data one cycle after a read access. All signal pins lie on the macro's west
+(long) edge on M4, so macros are placed in R0 or MY only.
+
+4. Clocks, Resets and Modes
+===========================
+
+4.1 Clocks
+----------
+
+Two clocks enter the slice, and they are asynchronous to each other.
+
+======== ======= ================ ================= ===========================
+Clock    Port    Period in func   Period in shift   Registers
+======== ======= ================ ================= ===========================
+``clk``  clk     1.25 ns          10 ns             All but the APB registers
+``pclk`` pclk    10 ns            10 ns             APB registers
+======== ======= ================ ================= ===========================
+
+Configuration crosses from ``pclk`` to ``clk`` by a toggle request through
+``sync_cell``, while the transfer register stays stable until the acknowledge
+returns. Reports cross back in the same way. The core applies a
+configuration through the batch descriptor.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and asynchronous at the pin, and each is synchronized by
+``reset_sync`` into a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous reset. Only control state is reset.
+
+A reset of one domain leaves the other running. Each domain's reset is also
+synchronized into the other domain, and both halves of each handshake are
+held in reset while either side is. After a core reset the APB side sends
+the whole configuration again, and ``run_ready`` and ``load_ready`` stay low
+until the core holds it. APB writes during a core reset are accepted and
+delivered after it. An APB reset alone returns the registers to their
+defaults and sends them to the core, where they apply from the next batch,
+and batches in flight keep their descriptors. The core-clock neighbours are
+reset by the same ``rst_n``, so no transfer spans a core reset.
+
+4.3 Modes
+---------
+
+The slice has two modes, listed below.
+
+========= ========== ============= =============================
+Mode      ``scan_en``  ``test_mode``   Clocks
+========= ========== ============= =============================
+``func``  0          0             ``clk`` 1.25 ns, ``pclk`` 10 ns
+``shift`` 1          1             Both 10 ns
+========= ========== ============= =============================
+
+5. Ports and Floorplan Edges
+============================
+
+Each interface is placed on one edge of the L-shaped outline. The budgets
+are the specification's, and the ready of a stream takes its stream's budget
+in the other direction.
+
+==================== ===================== =================== ====================
+Interface            Prefix                Edge                Delay in func
+==================== ===================== =================== ====================
+Core clock, reset    ``clk``, ``rst_n``    North               none
+Run stream           ``run_``              West, upper half    0.50 ns
+Payload load         ``load_``             West, lower half    0.50 ns
+Suffix request       ``suffix_req_``       Notch west edge     0.44 ns
+Suffix response      ``suffix_rsp_``       Notch south edge    0.44 ns
+Gathered output      ``gather_``           South               0.68 ns
+APB                  ``p``                 North               5 ns on ``pclk``
+Scan                 ``scan_``, test_mode  North               half the period
+==================== ===================== =================== ====================
+
+Ports are driven by ``BUFx4_ASAP7_75t_R``. Outputs carry 5 fF, and the
+gathered output 10 fF because its neighbour is farther away. In ``shift``
+every port has half the 10 ns period. Each data port is registered beside
+its pins, and each ready from a neighbour lands in a register (a skid
+buffer) before it fans out.
+
+6. Throughput
+=============
+
+A 512-row batch with four columns is 2,048 writes and 2,048 reads on eight
+single-port banks, so no schedule takes fewer than 512 cycles. In steady
+state one column loads while another is read, and four writes and up to four
+reads share the eight ports each cycle.
+
+Requests in flight are bounded by the reorder buffer. With 16 slots, each
+held for six to eight cycles, the scheduler is limited near 1,000 to 1,220
+cycles a batch, too close to the 1,300-cycle limit. With 32 slots behind the
+16-entry window it reaches about 650 to 760. The merge (512 cycles plus the
+tree's fill) and the ingest (512 cycles) are shorter, so the gather sets the
+rate.
+
+The testbench's workload run measures the figure ``batch_cycles``, defined in
+the Sort Slice Interface, section 2.6. The limit is 1,300 cycles.
+
+7. Floorplan
+============
+
+The outline is an L: the bounding box less a notch of about a quarter of
+its area at the north-east corner, where the column buffer sits. The core is
+sized for 53% utilization, counted as standard-cell and macro area over the
+area of the L.
+
+Data flows in at the west edge, through the north-west arm to the inner
+corner of the L, and out through the south arm. Utilization is budgeted per
+arm as well as over the whole core, and neither arm starts above 60%. The
+placement of each unit is listed below.
+
+=============== =============================================================
+Unit            Place
+=============== =============================================================
+Run buffers     North-west arm beside the run pins, mirrored in pairs so that
+                their pins face one channel that holds the leaf queues
+Merge tree      Between the run buffers and the inner corner
+Tie resolver    South arm just below the inner corner, beside the suffix pins
+Index buffers   South arm beside the tie resolver, towards the scheduler
+Gather banks    One row of eight across the south arm, mirrored in pairs
+                facing shared channels, low enough to leave the band under
+                the notch for the tie resolver and index buffers
+Gather logic    Band between the bank row and the south edge, under the
+                output pins
+APB registers   Under the north edge
+=============== =============================================================
+
+Macros are placed by a script that finds them by name, in R0 or MY, with
+halos that leave room for about five hold buffers on each macro input. The
+grid has M1 and M2 follow-pin rails, M5 and M6 straps that also reach the
+macros' M4 supply pins, and an M8 and M9 mesh that carries the supply pins.
+Signals use M2 to M7. Static drop is held to 3% per rail, with 1.6 mW for
+each 256x64 macro and 1.0 mW for each 128x64 added to the workload's cell
+power.
+
+8. Timing
+=========
+
+A register-to-register path at 1.25 ns has about 1,060 ps for logic and wire,
+after 60 ps of clock-to-output, 40 ps of uncertainty, 30 ps of setup and the
+5% derate. The known long paths and their treatment are listed below.
+
+================================== =================================================
+Path                               Treatment
+================================== =================================================
+Merge loop (compare, select, pop)  48-bit compare as a tree of 16-bit compares,
+                                   node and its queue placed together, SLVT allowed
+SRAM read to reorder buffer        218 ps access plus 10% derate, read data
+                                   registered beside each bank
+Gathered output (0.68 ns)          ``gather_data`` straight from output registers
+                                   beside the south pins
+Suffix response (0.44 ns)          Registered at the port
+SRAM inputs (50 ps hold)           SRAM clock pins balanced with the register
+                                   tree, not on a separate macro tree
+================================== =================================================
+
+Placement, clock tree and global route each carry a stated setup margin.
+Until the first layer RC correlation they are 100, 60 and 40 ps.
+
+9. Test
+=======
+
+Scan is full. After the floorplan an odb script swaps every ``DFFHQN`` for
+``SDFH``, and after global placement a second script stitches eight chains by
+location: seven on ``clk``, balanced within 5%, and one on ``pclk``. ``SDFH``
+has only QN, so chains invert between flip-flops. Clock gates take
+``scan_en`` on SE. In ``test_mode`` the reset synchronizers pass ``rst_n`` and
+``presetn`` straight through. No chain ends on a synchronizer's first stage.
+
+10. Technology View
+===================
+
+A script generates the technology view at build time from the installed
+ASAP7 platform, and it only removes or tightens. Signals are limited to M1
+to M7, M8 and M9 carry power only, a don't-use list gives a reason for each
+entry, and SLVT is capped at 28% of instances. LVT is the main flavour, and
+it gives the flip-flops and clock buffers.
+
+11. Verification
+================
+
+11.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from the Sort Slice
+Interface by an author who did not write the RTL. Its runs are listed in the
+README of the testbench folder.
+
+11.2 Models
+-----------
+
+The buffer ownership protocol and the gather scheduler are model-checked in
+Murphi, and a cycle-level model of the scheduler gives the expected batch
+interval.
+
+12. Size
+========
+
+The instance count is set by ``FAN_IN`` from 4 to 12, chosen at first
+synthesis to come nearest 48,000 instances in the routed netlist, not
+counting taps and fill.
