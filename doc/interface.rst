@@ -100,7 +100,7 @@ Batches are numbered from 0 after each core reset, modulo 65,536.
 A batch arrives as one to ``FAN_IN`` runs, sent one after another. Each run
 is a list of records in non-decreasing order of prefix, and its last record
 has ``run_last`` set. Runs may have any length, including one record, and the
-sum of their lengths is N. ``FAN_IN`` is 8 in the delivered slice and can be
+sum of their lengths is N. ``FAN_IN`` is 4 in the delivered slice and can be
 read in the PARAMETERS register. The fields of a record are given below.
 
 ============ ======== =========================================================
