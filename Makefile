@@ -8,7 +8,7 @@ CONFIG  := signoff/$(DESIGN).toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all test ci signoff early lock model clean-signoff
+.PHONY: all test ci ci-flow signoff early lock
 
 all: test
 
@@ -26,7 +26,11 @@ lock:
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: test place early check-floorplan
+ci: test ci-flow
+
+# Placement checks fail on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply.
+ci-flow: place place-check early check-floorplan check-floorplan-fails
 
 early: $(BUILD)/$(DESIGN)/3_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff/early
@@ -35,7 +39,7 @@ early: $(BUILD)/$(DESIGN)/3_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff: final
+signoff:
 	signoff run $(CONFIG) -j $(THREADS)
 
 -include flow/flow.mk

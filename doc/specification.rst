@@ -69,8 +69,10 @@ waits until an entry is free.
 
 Each buffer changes owner by a handshake: a run half from ingest to merge
 and back, an index half from the tie resolver to the gather and back, and
-each gather column region from the loader to the reader and back. The
-protocol is model-checked (section 11.2).
+each gather column region from the loader to the reader and back. Halves
+are filled and taken in turn, starting from half 0 after a core reset, so a
+half that is handed over out of turn waits. The protocol is model-checked
+(section 11.2).
 
 2.3 Run buffer and merge tree
 -----------------------------
@@ -127,9 +129,18 @@ An entry holds the row in bits [8:0] and the tie mark in bit 15.
 Payload columns arrive column-major, four consecutive rows per 256-bit beat.
 Row r of column c is stored in bank (r mod 8) at address c x 64 + floor(r /
 8), so the eight 256-word banks hold one batch of four columns, and each
-load beat writes four different banks. Column region c (addresses c x 64 to
-c x 64 + 63 of every bank) of batch N+1 is loaded once column c of batch N
-has been read out.
+load beat writes four different banks.
+
+Column region c (addresses c x 64 to c x 64 + 63 of every bank) has a flag
+of its own. The region is loaded for the next batch that has a column c once
+the last batch that used it has read it out, which is at the end of the
+cycle in which that column's last read is picked. A batch with fewer columns
+leaves the higher regions alone. A region counts as loaded on the edge that
+accepts its last beat. Gating the load of column c on column c of the
+previous batch alone deadlocks after a batch with fewer columns, and
+freeing a region when its last request enters the window lets a payload
+write overtake a read that still waits for its bank. Both were found by the
+ownership and scheduler models.
 
 The readout walks the sorted indices four at a time. Each index becomes a
 request (bank, address, sequence number) in a 16-entry window. Each cycle
@@ -137,9 +148,34 @@ the scheduler issues at most one access per bank, oldest request first, and
 a pending payload write takes the bank ahead of reads. Read data is
 registered beside its bank and written into a 32-entry reorder buffer by
 sequence number modulo 32. A beat leaves in order once its four values are
-present. A reorder slot is allocated at window insert and freed on the edge
-its beat leaves, so the window, not the reorder buffer, limits the requests
-in flight.
+present.
+
+The window is four rows of four entries, one row per index word. Picks go
+to the oldest row first and then to the lower lane. A row is freed once all
+its requests have been picked. The four reorder slots of a beat are
+allocated together at window insert and freed on the edge the beat enters
+the output register. A request whose beat is eight or more beats ahead of
+the oldest beat in flight stays in the window unpicked until that beat
+leaves, so no slot is written while it is occupied. The cycle-level model
+shows that at 32 slots nearly every insert stall is on reorder slots, so the
+reorder buffer, not the window, sets the rate.
+
+A payload write takes its banks ahead of reads. The loader announces the
+banks of a write two cycles ahead, and the scheduler picks none of them in
+the write's cycle. A write reaches its banks two cycles after its beat is
+accepted. ``load_ready`` stays low for two cycles after the last beat of each
+column, which keeps the first beat of the next column within the 12 cycles
+that the Sort Slice Interface promises.
+
+In the last beat of a column, lanes past row N - 1 issue no request, and
+their data and tie bit are forced to zero. No beat mixes two columns. After
+the batch's last column the index half is released in the cycle of its last
+index read, and the next batch's first index read can follow in the next
+cycle.
+
+``gather_ready`` lands in the skid register's control. It drives only the two
+valid flags and the enable of the clock gate in front of the output data
+register, never the reorder buffer or the data path.
 
 The stages from index read to gathered beat are listed below, eight cycles
 without conflicts.
@@ -366,8 +402,41 @@ README of the testbench folder.
 -----------
 
 The buffer ownership protocol and the gather scheduler are model-checked in
-Murphi, and a cycle-level model of the scheduler gives the expected batch
-interval.
+Murphi (``make model``), and a cycle-level model of the scheduler gives the
+expected batch interval. The models, their sizes and what they leave out are
+described in the README of the formal folder. The results are listed below.
+
+============================== ================ ========= ======================
+Model                          Size             States    Result
+============================== ================ ========= ======================
+Ownership (messages)           2 run halves, 2  5,057,664 Pass
+                               index halves, 4
+                               regions, queue 3
+Scheduler (cycles)             2 banks, window  2,395,641 Pass
+                               4, 8 slots
+Cycle-level scheduler, 32      Full size        none      652 to 671 cycles
+slots                                                     a batch (mean)
+Cycle-level scheduler, 16      Full size        none      900 to 910 cycles
+slots                                                     a batch (mean)
+============================== ================ ========= ======================
+
+Four rules were found to fail in the models, and each is kept as a variant
+that ``make model`` requires to fail again. Each has a testbench case at
+full size, listed below.
+
+================================= ===========================================
+Failing rule                      Testbench case
+================================= ===========================================
+The gather takes whichever index  Three one-column batches back to back, the
+half is full first                payload of the second held back until the
+                                  third batch's indices are complete
+Column c of a batch waits for     Column counts 4, 1, 4 on consecutive
+column c of the previous batch    batches under full traffic
+A region is freed when its last   Two 512-row batches back to back whose last
+request enters the window         sorted rows all fall in bank 0
+An insert is allowed while a      ``gather_ready`` held low for 64 cycles in
+reorder slot is occupied          the middle of a 512-row batch
+================================= ===========================================
 
 12. Size
 ========

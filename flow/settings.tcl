@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------
+# settings.tcl    Floorplan, grid and placement settings
+# ------------------------------------------------------------------
+#
+# Lengths in um. Read by every stage and by the floorplan check.
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+set flow(utilization)      0.53    ;# cells and macros over the core L
+set flow(notch_share)      0.25    ;# notch area over the bounding box
+set flow(arm_limit)        0.60    ;# starting utilization of either arm
+set flow(core_margin)      2.16    ;# die edge to core, eight rows
+set flow(grid)             1.08    ;# outline snap, four rows and twenty sites
+set flow(site)             asap7sc7p5t
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Expected macros: master, instance pattern, count
+set flow(macros) {
+    fakeram_256x64  {^u_run_buffer/.*u_macro$}    4
+    fakeram_256x64  {^u_gather/.*u_macro$}        8
+    fakeram7_128x64 {^u_index_buffer/.*u_macro$}  2
+}
+set flow(orientations)     {R0 MY}
+
+set flow(halo)             1.08    ;# hard keep-out round each macro
+set flow(hold_buffers)     5       ;# per macro input, room beside the pins
+set flow(hold_buffer)      BUFx2_ASAP7_75t_L
+set flow(hold_fill)        0.5     ;# share of the pin-side strip they may use
+set flow(input_strip)      8.64    ;# west edge to the first macro column, port registers
+set flow(apb_band)         10.8    ;# north edge to the run buffers, APB registers
+set flow(run_channel)      21.6    ;# between the run buffer columns, leaf queues
+set flow(bank_gap)         2.16    ;# between back-to-back bank pairs
+set flow(index_channel)    8.64    ;# between the two index buffers
+set flow(tie_zone)         25.92   ;# inner corner to the index buffers, tie resolver
+
+# Units counted in each arm for the starting budget
+set flow(arm_units) {
+    north_west {u_run_buffer u_merge_tree u_apb_registers}
+    south      {u_tie_resolver u_index_buffer u_gather}
+}
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# M5 and M6 straps. Rows between macros must be at least this wide,
+# so that both supplies' M5 straps cross them.
+set flow(strap_pitch)      5.4
+set flow(mesh_pitch)       21.6    ;# M8 and M9
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set flow(pin_pitch)        0.432   ;# nine M5 or M4 tracks
+set flow(suffix_reach)     40.0    ;# suffix pins within this of the inner corner
+
+# ------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------
+
+set flow(min_signal_layer) M2
+set flow(max_signal_layer) M7
+set flow(min_clock_layer)  M4
+set flow(pin_layer_h)      M4      ;# pins on west, east and notch west edges
+set flow(pin_layer_v)      M5      ;# pins on north, south and notch south edges
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set flow(place_density)    0.62
+set flow(estimate_fanout)  200     ;# nets left out of the congestion estimate
+set flow(estimate_rounds)  1       ;# rip-up rounds of the estimate
+set flow(slvt_limit)       0.28

@@ -1,0 +1,33 @@
+..
+   ------------------------------------------------------------------
+   synth_fanin.rst    Merge-tree fan-in chosen from synthesis counts
+   ------------------------------------------------------------------
+
+=================================
+Run S1: Fan-in at First Synthesis
+=================================
+
+The first synthesis of the complete RTL ran in OpenROAD-flow-scripts
+(``make synth``, CORNER WC, LVT only, ``-noabc``, hierarchy kept) at three
+values of ``FAN_IN``, by the top parameter alone. The counts below are the
+flow's own ``synth_stat.txt`` lines.
+
+======= ============ ============= ============== ==================
+FAN_IN  Cells        Flip-flops    Cell area      Area with macros
+======= ============ ============= ============== ==================
+4       53,242       8,668         6,537 um2      15,686 um2
+6       58,495       9,574         7,195 um2      16,344 um2
+8       63,724       10,480        7,843 um2      16,993 um2
+======= ============ ============= ============== ==================
+
+Each step of two in the fan-in adds about 5,200 cells, two leaves of four
+records and two compare-select nodes with their queues. The gather alone
+maps to about 22,400 cells, mostly in the 32-entry reorder buffer's write
+selection, so the slice lands above the planned 48,000 instances at every
+legal fan-in. The rate does not depend on the fan-in, and the run length
+follows it.
+
+``FAN_IN`` is therefore set to 4, the legal value nearest 48,000. Scan swap,
+timing repair and the clock tree add to the count, and the routed count is
+recorded with the routed run. No logic was added or removed to move the
+count.

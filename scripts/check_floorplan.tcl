@@ -1,0 +1,279 @@
+# ------------------------------------------------------------------
+# check_floorplan.tcl    Floorplan and scan targets on a placed database
+# ------------------------------------------------------------------
+#
+# CHECK_DB=placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
+#
+# A failing item whose key (floorplan_ITEM) stands in signoff/pending
+# is shown as PENDING. A pending row with nothing failing under it is
+# itself a failure.
+
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+
+if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+    puts "FAIL floorplan: no database to check"
+    exit 1
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+set results {}
+proc result {name ok detail} {
+    global results
+    lappend results $name [expr {$ok ? "PASS" : "FAIL"}] $detail
+}
+
+proc area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+lassign [outline] size notch
+set margin $flow(core_margin)
+set corner [expr {$size - $notch}]
+set x0 $margin
+set y0 $margin
+set x1 [expr {$size - $margin}]
+set y1 [expr {$size - $margin}]
+set cx [expr {$corner - $margin}]
+set cy [expr {$corner - $margin}]
+set core_l [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $cx) * ($y1 - $cy)}]
+set notch_share [expr {$notch * $notch / ($size * $size)}]
+result outline [expr {abs($notch_share - $flow(notch_share)) < 0.02}] \
+    [format "die %.2f um square less a %.2f um notch (%.1f%% of the box)" $size $notch [expr {100 * $notch_share}]]
+
+# ------------------------------------------------------------------
+# Utilization over the core and per arm
+# ------------------------------------------------------------------
+
+# The start figure counts every scan flip-flop at the area of the
+# register it replaced, which is the netlist the core was sized for.
+set arm_area(north_west) [expr {($cx - $x0) * ($y1 - $cy)}]
+set arm_area(south)      [expr {($x1 - $x0) * ($cy - $y0)}]
+foreach arm {north_west south} {
+    set start($arm) 0.0
+    set now($arm) 0.0
+}
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set arm [expr {$y > $cy ? "north_west" : "south"}]
+    set placed [area $master]
+    set synthesized $placed
+    if {[regexp {^SDFHx([0-9]+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+        set twin [$db findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
+        if {$twin ne "NULL"} { set synthesized [area $twin] }
+    }
+    set start($arm) [expr {$start($arm) + $synthesized}]
+    set now($arm) [expr {$now($arm) + $placed}]
+}
+set start_core [expr {($start(north_west) + $start(south)) / $core_l}]
+set now_core [expr {($now(north_west) + $now(south)) / $core_l}]
+result utilization [expr {$start_core <= $flow(utilization) + 0.005}] \
+    [format "core L %.1f%% at start (target %.0f%%), %.1f%% with scan" \
+        [expr {100 * $start_core}] [expr {100 * $flow(utilization)}] [expr {100 * $now_core}]]
+foreach arm {north_west south} {
+    set value [expr {$start($arm) / $arm_area($arm)}]
+    result utilization_$arm [expr {$value <= $flow(arm_limit)}] \
+        [format "%.1f%% at start (limit %.0f%%), %.1f%% with scan" \
+            [expr {100 * $value}] [expr {100 * $flow(arm_limit)}] [expr {100 * $now($arm) / $arm_area($arm)}]]
+}
+
+# ------------------------------------------------------------------
+# Macros: orientation and keep-outs
+# ------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set wrong {}
+foreach inst $macros {
+    if {[$inst getOrient] ni $flow(orientations)} { lappend wrong "[$inst getName] [$inst getOrient]" }
+}
+result orientation [expr {![llength $wrong] && [llength $macros] == 14}] \
+    [expr {[llength $wrong] ? [join $wrong "; "] : "[llength $macros] macros in [join $flow(orientations) { or }]"}]
+
+# No row within a macro's halo, so no cell can be legalized there, and
+# a soft blockage for hold buffers along each macro's pin edge
+set halo [dbu $flow(halo)]
+set intruders {}
+set strips 0
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend soft [$blockage getBBox] }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set left   [expr {[$box xMin] - $halo + 1}]
+    set right  [expr {[$box xMax] + $halo - 1}]
+    set bottom [expr {[$box yMin] - $halo + 1}]
+    set top    [expr {[$box yMax] + $halo - 1}]
+    foreach row [$block getRows] {
+        set that [$row getBBox]
+        if {[$that xMin] < $right && $left < [$that xMax] && [$that yMin] < $top && $bottom < [$that yMax]} {
+            lappend intruders "[$row getName] at [$inst getName]"
+        }
+    }
+    set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] + $halo : [$box xMin] - $halo}]
+    foreach strip $soft {
+        if {([$strip xMin] == $pin_edge || [$strip xMax] == $pin_edge) && [$strip yMin] == [$box yMin]} {
+            incr strips
+            break
+        }
+    }
+}
+result halos [expr {![llength $intruders]}] \
+    [expr {[llength $intruders] ? "[llength $intruders] rows inside halos: [join [lrange $intruders 0 4] {, }]" : "no row within $flow(halo) um of a macro"}]
+result hold_room [expr {$strips == [llength $macros]}] "$strips of [llength $macros] macros keep a soft blockage along their pin edge"
+
+# ------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------
+
+# Edge and span of each interface, in um along the edge
+set reach $flow(suffix_reach)
+set sides [list \
+    {run_*}        west        [list [expr {$size / 2}] $size] \
+    {load_*}       west        [list 0 [expr {$size / 2}]] \
+    {suffix_req_*} notch_west  [list $corner [expr {$corner + $reach}]] \
+    {suffix_rsp_*} notch_south [list $corner [expr {$corner + $reach}]] \
+    {gather_*}     south       [list 0 $size] \
+    {p*}           north       [list 0 $corner] \
+    {clk rst_n}    north       [list 0 $corner] \
+    {scan_* test_mode} north   [list 0 $corner]]
+set misplaced {}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set expected ""
+    foreach {patterns edge span} $sides {
+        foreach pattern $patterns {
+            if {$expected eq "" && [string match $pattern $name]} {
+                set expected $edge
+                set range $span
+            }
+        }
+    }
+    if {$expected eq ""} {
+        lappend misplaced "$name has no side"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name has no pin"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set left   [microns [$box xMin]]
+    set right  [microns [$box xMax]]
+    set bottom [microns [$box yMin]]
+    set top    [microns [$box yMax]]
+    switch $expected {
+        west        { set ok [expr {$left == 0}];                  set along [expr {($bottom + $top) / 2}] }
+        south       { set ok [expr {$bottom == 0}];                set along [expr {($left + $right) / 2}] }
+        north       { set ok [expr {abs($top - $size) < 1e-6}];    set along [expr {($left + $right) / 2}] }
+        notch_west  { set ok [expr {abs($right - $corner) < 1e-6}]; set along [expr {($bottom + $top) / 2}] }
+        notch_south { set ok [expr {abs($top - $corner) < 1e-6}];  set along [expr {($left + $right) / 2}] }
+    }
+    lassign $range low high
+    if {!$ok || $along < $low || $along > $high} {
+        lappend misplaced [format "%s not on the %s edge within %.1f to %.1f um" $name $expected $low $high]
+    }
+    incr checked
+}
+result pin_sides [expr {![llength $misplaced]}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [join [lrange $misplaced 0 4] {; }]" : "$checked ports on their edges"}]
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# A scan flip-flop is stitched once its SI no longer shares the D net.
+set flops 0
+set stitched 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr flops
+    set data [[$inst findITerm D] getNet]
+    set scan [[$inst findITerm SI] getNet]
+    if {$scan ne "NULL" && $scan ne $data} { incr stitched }
+}
+if {!$flops} {
+    result chains 0 "no scan flip-flop in the database"
+} elseif {$stitched < $flops} {
+    result chains 0 "$stitched of $flops scan flip-flops stitched: chains are not stitched yet"
+} else {
+    result chains 1 "all $flops scan flip-flops stitched"
+}
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+# The flow's top signal layer, the locked limit and the technology
+# view's tracks must agree, and no signal shape may sit above it.
+set limit ""
+set channel [open $project_dir/signoff/sort_slice.limits.toml r]
+regexp {top_layer\s*=\s*"(\w+)"} [read $channel] -> limit
+close $channel
+set tech [$db getTech]
+set top_level [[$tech findLayer $flow(max_signal_layer)] getRoutingLevel]
+set above {}
+foreach grid [$block getTrackGrids] {
+    set layer [$grid getTechLayer]
+    if {[$layer getRoutingLevel] > $top_level} { lappend above "tracks on [$layer getName]" }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend above "pin [$bterm getName]" }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach layer [[$net getWire] getLayers] {
+        if {[$layer getRoutingLevel] > $top_level} { lappend above "wire of [$net getName]" }
+    }
+}
+set ok [expr {$flow(max_signal_layer) eq "M7" && $limit eq $flow(max_signal_layer) && ![llength $above]}]
+result routing_layers $ok \
+    [expr {[llength $above] ? [join [lrange $above 0 4] "; "] : "signals on $flow(min_signal_layer) to $flow(max_signal_layer), limit $limit"}]
+
+# ------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------
+
+set pending {}
+if {[file exists $project_dir/signoff/pending]} {
+    set channel [open $project_dir/signoff/pending r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(floorplan_\w+)\s} $line -> key]} { lappend pending $key }
+    }
+    close $channel
+}
+
+set failed 0
+foreach {name verdict detail} $results {
+    set key floorplan_$name
+    if {$verdict eq "FAIL" && $key in $pending} {
+        set verdict PENDING
+    } elseif {$verdict eq "PASS" && $key in $pending} {
+        set verdict FAIL
+        set detail "passes, so its row in signoff/pending must go: $detail"
+    }
+    if {$verdict eq "FAIL"} { incr failed }
+    puts [format "%-7s %-24s %s" $verdict $name $detail]
+}
+puts [format "floorplan check: %d failed of %d" $failed [expr {[llength $results] / 3}]]
+exit [expr {$failed > 0}]
