@@ -44,3 +44,12 @@ signoff:
 
 -include flow/flow.mk
 -include model/model.mk
+
+# ------------------------------------------------------------------
+# Pictures for the run records
+# ------------------------------------------------------------------
+
+# Reduced copies of the flow's own pictures, committed under runs/
+runs-pictures:
+	convert $(BUILD)/$(DESIGN)/images/place.png -resize 600x600 -colors 64 runs/place.png
+	convert $(BUILD)/$(DESIGN)/images/floorplan.png -resize 600x600 -colors 64 runs/floorplan.png

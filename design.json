@@ -53,13 +53,24 @@
   "bench": {
     "top": "sort_slice_tb",
     "files": [
+      "tb/sort_slice_tb_pkg.sv",
       "tb/sort_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ties",
+      "+test=sizes",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=config",
+      "+test=hazards",
+      "+test=latency",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,3 +100,13 @@ Testbench runs are named by their ``+test=`` argument.
        is held by the routed instance count and the choice of ``FAN_IN``.
      - Instance count at first synthesis and after placement in the run
        records
+   * - DR-10
+     - The first placement showed 97% of the routing overflow (137,108 in
+       the global-route estimate, up to 46 tracks in one gcell) on the
+       reorder buffer, whose 32 slots each select from all eight banks.
+     - High
+     - Lane crossbar: at most one read per lane a cycle, one selection per
+       lane after the bank registers, and each slot written from its own
+       lane. The batch interval rose from 768 to 820 cycles.
+     - Placement runs P1 and P2 (overflow 747 after the change), the
+       scheduler model with the lane rule, testbench run ``workload``

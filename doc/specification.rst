@@ -144,11 +144,21 @@ ownership and scheduler models.
 
 The readout walks the sorted indices four at a time. Each index becomes a
 request (bank, address, sequence number) in a 16-entry window. Each cycle
-the scheduler issues at most one access per bank, oldest request first, and
-a pending payload write takes the bank ahead of reads. Read data is
-registered beside its bank and written into a 32-entry reorder buffer by
-sequence number modulo 32. A beat leaves in order once its four values are
-present.
+the scheduler picks the oldest request of each bank, and then grants, among
+these bank winners, the oldest one of each lane (the value's lane in its
+output beat). A bank winner that loses its lane stays in the window, and its
+bank idles for the cycle. At most one read per bank and one per lane are
+granted, so at most four reads complete in a cycle, which matches the
+output's rate of one four-value beat a cycle. A pending payload write takes
+the bank ahead of reads.
+
+Read data is registered beside its bank. A lane crossbar after these
+registers selects, for each lane, the value of the one bank granted for it,
+and each reorder slot {beat, lane} is written only from its own lane. A
+32-entry reorder buffer holds the values by sequence number modulo 32, and
+a beat leaves in order once its four values are present. The lane rule
+replaced an 8-to-1 selection in front of every slot, which put 97% of the
+placed design's routing overflow on the reorder buffer (section 11.3).
 
 The window is four rows of four entries, one row per index word. Picks go
 to the oldest row first and then to the lower lane. A row is freed once all
@@ -189,7 +199,7 @@ Cycle Stage
 4     Bank address register beside the bank
 5     Bank SRAM read
 6     Read data register beside the bank
-7     Reorder buffer write
+7     Lane select and reorder buffer write
 8     Output register, ``gather_valid`` asserted
 ===== ===============================================
 
@@ -301,9 +311,11 @@ reads share the eight ports each cycle.
 Requests in flight are bounded by the reorder buffer. With 16 slots, each
 held for six to eight cycles, the scheduler is limited near 1,000 to 1,220
 cycles a batch, too close to the 1,300-cycle limit. With 32 slots behind the
-16-entry window it reaches about 650 to 760. The merge (512 cycles plus the
-tree's fill) and the ingest (512 cycles) are shorter, so the gather sets the
-rate.
+16-entry window the cycle-level model gives about 650 to 670 cycles with
+picks by bank alone. The lane rule of section 2.5 costs some picks, and the
+testbench's workload measured 816 to 820 cycles with it against 756 to 768
+without. The merge (512 cycles plus the tree's fill) and the ingest (512
+cycles) are shorter, so the gather sets the rate.
 
 The testbench's workload run measures the figure ``batch_cycles``, defined in
 the Sort Slice Interface, section 2.6. The limit is 1,300 cycles.
@@ -395,8 +407,9 @@ it gives the flip-flops and clock buffers.
 --------------
 
 The self-checking top-level testbench is written from the Sort Slice
-Interface by an author who did not write the RTL. Its runs are listed in the
-README of the testbench folder.
+Interface by an author who did not write the RTL. It has nine runs, named by
+their ``+test=`` argument, and the design review table gives the run that
+covers each finding.
 
 11.2 Models
 -----------
@@ -438,9 +451,32 @@ An insert is allowed while a      ``gather_ready`` held low for 64 cycles in
 reorder slot is occupied          the middle of a 512-row batch
 ================================= ===========================================
 
+11.3 Layout runs
+----------------
+
+The flow through global placement runs in CI and is judged by the placed
+slack, the congestion estimate and the layout picture. The runs that
+changed the design are recorded in the run folder. The first placement put
+97% of the global-route overflow on the reorder buffer's slot selection,
+which led to the lane crossbar of section 2.5.
+
 12. Size
 ========
 
-The instance count is set by ``FAN_IN`` from 4 to 12, chosen at first
-synthesis to come nearest 48,000 instances in the routed netlist, not
-counting taps and fill.
+The instance count is set mostly by ``FAN_IN``, from 4 to 12. Each step of
+two adds about 5,200 cells. The counts of each synthesis, listed below, are
+from the run records.
+
+====================================== ======== ========
+Design                                 FAN_IN   Cells
+====================================== ======== ========
+Slot selection in the reorder buffer   4        53,242
+Slot selection in the reorder buffer   8        63,724
+Lane crossbar                          4        39,910
+Lane crossbar                          6        45,183
+====================================== ======== ========
+
+``FAN_IN`` is 4 in the delivered slice. ``FAN_IN`` 6 would come nearest the
+planned 48,000 routed instances, but its placement missed the placed setup
+target by 400 ps (run P3), so it is held back until the scheduler's
+placement is guided. Taps and fill are not counted.

@@ -129,13 +129,16 @@ foreach inst $index_macros x [list $index_x0 $index_x1] orient {MY R0} {
 # Fit
 # ------------------------------------------------------------------
 
+# Positions are snapped sums of decimal lengths, so a fit that is exact
+# on paper can miss by a rounding error.
+set tolerance 1e-6
 set fits {}
 lappend fits "run buffers above the bank row"    [expr {$run_bottom - $halo >= $row_top + $halo}]
 lappend fits "run buffers west of the notch"     [expr {$column_east + $mw + $halo <= $cx}]
 lappend fits "a strap pair in each bank channel" [expr {$bank_channel - 2 * $halo >= $flow(strap_pitch)}]
 lappend fits "a strap pair in the index channel" [expr {$flow(index_channel) - 2 * $halo >= $flow(strap_pitch)}]
 lappend fits "band under the bank row"           [expr {$row_y - $halo - $y0 >= 4 * $grid}]
-lappend fits "index buffers under the notch"     [expr {$index_y + $ih + $halo <= $cy}]
+lappend fits "index buffers under the notch"     [expr {$index_y + $ih + $halo <= $cy + $tolerance}]
 lappend fits "index buffers inside the core"     [expr {$index_x1 + $iw + $halo <= $x1}]
 foreach {what ok} $fits {
     if {!$ok} { flow_fail "floorplan of side $size um does not fit: $what" }

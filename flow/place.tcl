@@ -22,6 +22,20 @@ tee -variable placer_log [list global_placement -skip_io -timing_driven -routabi
 # The last row of the placer's table holds the final overflow
 set density_overflow [lindex [regexp -all -inline -line {^\s*[0-9]+\s*\|\s*([0-9.]+)\s*\|} $placer_log] end]
 
+# ------------------------------------------------------------------
+# Electrical repair and legalization
+# ------------------------------------------------------------------
+
+# Yosys leaves long nets of fanout ten or so unbuffered, and their slews
+# of up to 380 ps dominate the placed timing. The wires are buffered and
+# the cells legalized here, so the placed slack is read on the netlist
+# that the later stages start from.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
 write_db $build_dir/3_place.odb
 write_image $build_dir/images/place.png
 

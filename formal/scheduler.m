@@ -22,10 +22,11 @@ const
   WORDS : (ROWS + BEAT - 1) / BEAT;
   DEPTH : (ROWS + BANKS - 1) / BANKS;
 
-  -- Rule variants that were found to fail. The checked scheduler has
-  -- both false, and make model sets each in turn to show its failure.
+  -- Rule variants that fail. The checked scheduler has all of them
+  -- false, and make model sets each in turn to show its failure.
   EARLY_REGION_FREE   : false;
   INSERT_WITHOUT_SLOT : false;
+  PICK_BY_BANK_ONLY   : false;
 
 type
   Bank        : 0..BANKS-1;
@@ -248,11 +249,14 @@ ruleset ready : boolean; load_valid : boolean do
     region_was    : array [Column] of RegionState;
     picked        : array [WindowIndex] of boolean;
     bank_taken    : array [Bank] of boolean;
+    lane_taken    : array [Lane] of boolean;
+    lane_driven   : boolean;
     kept          : WindowCount;
     slot          : Slot;
     row           : Row;
     rank          : RankCount;
     bank          : Bank;
+    request_lane  : Lane;
     values        : RankCount;
     room          : boolean;
   begin
@@ -282,14 +286,22 @@ ruleset ready : boolean; load_valid : boolean do
       head := (head + BEAT) % SLOTS;
     end;
 
-    -- reorder buffer write
-    for index : Bank do
-      if !isundefined(data[index].slot) then
-        slot := data[index].slot;
-        assert reorder[slot].state = SLOT_WAITING "reorder slot written while occupied";
-        assert data[index].value = reorder[slot].value "read returned another row's data";
-        reorder[slot].state := SLOT_FILLED;
-        undefine data[index];
+    -- Lane crossbar and reorder buffer write. Each slot is written from
+    -- the bus of its own lane, which carries one bank's data a cycle.
+    for lane : Lane do
+      lane_driven := false;
+      for index : Bank do
+        if !isundefined(data[index].slot) then
+          if data[index].slot % BEAT = lane then
+            assert !lane_driven "two reads for one lane";
+            lane_driven := true;
+            slot := data[index].slot;
+            assert reorder[slot].state = SLOT_WAITING "reorder slot written while occupied";
+            assert data[index].value = reorder[slot].value "read returned another row's data";
+            reorder[slot].state := SLOT_FILLED;
+            undefine data[index];
+          end;
+        end;
       end;
     end;
 
@@ -389,6 +401,24 @@ ruleset ready : boolean; load_valid : boolean do
         if !bank_taken[bank] then
           bank_taken[bank] := true;
           picked[index] := true;
+        end;
+      end;
+    end;
+
+    -- Oldest bank winner per lane. A winner that loses its lane stays in
+    -- the window, and its bank idles for the cycle.
+    for lane : Lane do
+      lane_taken[lane] := false;
+    end;
+    for index : WindowIndex do
+      if picked[index] then
+        request_lane := window[index].slot % BEAT;
+        cover "bank winner waits for its lane" lane_taken[request_lane];
+        if lane_taken[request_lane] & !PICK_BY_BANK_ONLY then
+          picked[index] := false;
+        else
+          lane_taken[request_lane] := true;
+          bank := BankOf(window[index].value.row);
           access[bank].write := false;
           access[bank].address := AddressOf(window[index].value.column, window[index].value.row);
           access[bank].slot := window[index].slot;

@@ -86,9 +86,10 @@ class Ingest:
 class Gather:
     """Index walk, window, bank picks, reorder buffer and payload loads."""
 
-    def __init__(self, slots, window_size, orders):
+    def __init__(self, slots, window_size, orders, pick_rule):
         self.slots = slots
         self.window_size = window_size
+        self.pick_rule = pick_rule
         self.orders = orders
 
         # index walk, one word of four indices per read
@@ -171,19 +172,32 @@ class Gather:
         return (batch, column, word)
 
     def pick(self, now):
+        # oldest request per bank
         taken = set(self.write_banks)
-        kept = []
+        winners = []
         for entry in self.window:
             bank = entry[4]
-            if bank in taken:
-                kept.append(entry)
-                continue
-            taken.add(bank)
+            if bank not in taken:
+                taken.add(bank)
+                winners.append(entry)
+
+        # oldest bank winner per lane
+        if self.pick_rule == "lane":
+            lanes = set()
+            granted = []
+            for entry in winners:
+                lane = entry[3] % LANES
+                if lane not in lanes:
+                    lanes.add(lane)
+                    granted.append(entry)
+            winners = granted
+
+        for entry in winners:
             batch, column = entry[0], entry[1]
             assert self.region_batch[column] == batch and self.region_loaded[column]
             self.slot_filled[entry[3]] = now + PICK_TO_REORDER
             self.reads += 1
-        self.window = kept
+        self.window = [entry for entry in self.window if entry not in winners]
 
     def release_regions(self):
         released = []
@@ -255,7 +269,7 @@ class Gather:
         return index_half_released
 
 
-def run(slots, window_size, batches, seed):
+def run(slots, window_size, batches, seed, pick_rule):
     # Traffic runs on past the measured batches, so the last of them still
     # shares the banks with the next batch's payload load.
     generator = random.Random(seed)
@@ -266,7 +280,7 @@ def run(slots, window_size, batches, seed):
         orders.append(order)
 
     ingest = Ingest()
-    gather = Gather(slots, window_size, orders)
+    gather = Gather(slots, window_size, orders, pick_rule)
 
     now = 0
     released = []
@@ -288,6 +302,8 @@ def main():
     parser.add_argument("--batches", type=int, default=12)
     parser.add_argument("--warmup", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pick", choices=["lane", "bank"], default="lane",
+                        help="lane: one read per bank and per lane, bank: one read per bank")
     parser.add_argument("--limit", type=int, default=0,
                         help="fail when the longest interval exceeds this many cycles")
     arguments = parser.parse_args()
@@ -297,13 +313,14 @@ def main():
     if arguments.batches - arguments.warmup < 7:
         parser.error("need at least six steady-state intervals")
 
-    gather, cycles = run(arguments.slots, arguments.window, arguments.batches, arguments.seed)
+    gather, cycles = run(arguments.slots, arguments.window, arguments.batches, arguments.seed,
+                         arguments.pick)
 
     ends = [gather.last_beat[batch] for batch in range(arguments.batches)]
     intervals = [ends[batch] - ends[batch - 1] for batch in range(arguments.warmup + 1, arguments.batches)]
     mean = sum(intervals) / len(intervals)
 
-    print(f"slots {arguments.slots}  window {arguments.window}  seed {arguments.seed}  "
+    print(f"pick {arguments.pick}  slots {arguments.slots}  window {arguments.window}  seed {arguments.seed}  "
           f"batches {arguments.batches}  cycles {cycles}")
     print("batch  last_beat  interval")
     for batch in range(arguments.batches):

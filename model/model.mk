@@ -56,6 +56,7 @@ $(eval $(call model_variant,ownership,ANY_FULL_INDEX_HALF,region holds another c
 $(eval $(call model_variant,ownership,GATE_ON_PREVIOUS_BATCH,deadlock))
 $(eval $(call model_variant,scheduler,EARLY_REGION_FREE,payload write over a word not yet read))
 $(eval $(call model_variant,scheduler,INSERT_WITHOUT_SLOT,reorder slot allocated while occupied))
+$(eval $(call model_variant,scheduler,PICK_BY_BANK_ONLY,two reads for one lane))
 
 # ------------------------------------------------------------------
 # Python models
@@ -69,4 +70,5 @@ model-python:
 	grep "^FAIL check_long_group_sorted_by_suffix" $(MODEL_BUILD)/reference-bad.log
 	grep " passed, 1 failed$$" $(MODEL_BUILD)/reference-bad.log
 	python3 model/gather_model.py --slots 32 --seed 1 --limit 1300
+	python3 model/gather_model.py --slots 32 --seed 1 --pick bank
 	python3 model/gather_model.py --slots 16 --seed 1

@@ -40,6 +40,7 @@ module gather
 );
 
     localparam int BANKS = 8;
+    localparam int LANES = 4;
 
     // ------------------------------------------------------------------
     // Payload loader
@@ -283,6 +284,32 @@ module gather
     );
 
     // ------------------------------------------------------------------
+    // Lane select
+    // ------------------------------------------------------------------
+
+    // The scheduler grants at most one read per lane a cycle, so each lane
+    // takes its value from at most one of the eight read data registers.
+    logic [BANKS-1:0]       lane_hit [LANES];
+    logic [LANES-1:0]       lane_valid;
+    logic [LANES-1:0][2:0]  lane_beat;
+    logic [LANES-1:0][63:0] lane_data;
+
+    always_comb begin
+        lane_beat = '0;
+        lane_data = '0;
+        for (int l = 0; l < LANES; l++) begin
+            for (int b = 0; b < BANKS; b++) begin
+                lane_hit[l][b] = result_valid[b] && (result_tag[b][1:0] == 2'(l));
+                if (lane_hit[l][b]) begin
+                    lane_beat[l] = lane_beat[l] | result_tag[b][4:2];
+                    lane_data[l] = lane_data[l] | result_data[b];
+                end
+            end
+            lane_valid[l] = |lane_hit[l];
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Reorder buffer and output
     // ------------------------------------------------------------------
 
@@ -302,9 +329,9 @@ module gather
         .insert_keep  (insert_keep),
         .insert_tie   (insert_tie),
         .insert_last  (insert_last),
-        .write_valid  (result_valid),
-        .write_tag    (result_tag),
-        .write_data   (result_data),
+        .write_valid  (lane_valid),
+        .write_beat   (lane_beat),
+        .write_data   (lane_data),
         .head_beat    (head_beat),
         .beat_valid   (beat_valid),
         .beat_data    (beat_data),
@@ -339,6 +366,9 @@ module gather
     always_ff @(posedge clk) begin
         if (!reset) begin
             assert ((write_enable & read_valid) == '0);
+            for (int l = 0; l < LANES; l++) begin
+                assert ($onehot0(lane_hit[l]));
+            end
         end
     end
 

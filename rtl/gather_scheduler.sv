@@ -233,7 +233,10 @@ module gather_scheduler
     logic [BANKS-1:0]            group_has [GROUPS];
     logic [BANKS-1:0]            group_blocked [GROUPS];
     logic [BANKS-1:0]            lane_blocked;
+    logic [LANES-1:0]            bank_grant [GROUPS];
+    logic [LANES-1:0]            lane_taken [GROUPS];
     logic [LANES-1:0]            grant [GROUPS];
+    logic [GROUPS-1:0]           lane_grant [LANES];
 
     logic [BANKS-1:0]            pick_valid;
     logic [BANKS-1:0][7:0]       pick_address;
@@ -291,24 +294,50 @@ module gather_scheduler
         for (int g = 0; g < GROUPS; g++) begin
             lane_blocked = group_blocked[g];
             for (int l = 0; l < LANES; l++) begin
-                grant[g][l]  = request[g][l] && ((request_bank[g][l] & lane_blocked) == 8'b0000_0000);
-                lane_blocked = lane_blocked | request_bank[g][l];
+                bank_grant[g][l] = request[g][l] && ((request_bank[g][l] & lane_blocked) == 8'b0000_0000);
+                lane_blocked     = lane_blocked | request_bank[g][l];
             end
         end
     end
 
-    // Granted address and tag per bank
+    // ------------------------------------------------------------------
+    // Per-lane pick among the bank winners
+    // ------------------------------------------------------------------
+
+    // Every lane takes at most one read a cycle, so a reorder slot is fed
+    // by its own lane alone. A bank winner whose lane goes to an older
+    // group waits, and its bank stays idle for the cycle.
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            lane_taken[g] = '0;
+            for (int h = 0; h < GROUPS; h++) begin
+                if (group_older[h][g]) begin
+                    lane_taken[g] = lane_taken[g] | bank_grant[h];
+                end
+            end
+            grant[g] = bank_grant[g] & ~lane_taken[g];
+            for (int l = 0; l < LANES; l++) begin
+                lane_grant[l][g] = grant[g][l];
+            end
+        end
+    end
+
+    // Address and tag per bank are taken from the bank winner. They are
+    // used only when the read goes ahead, which keeps the lane pick off
+    // the address path.
     always_comb begin
         pick_valid   = '0;
         pick_address = '0;
         pick_tag     = '0;
         for (int g = 0; g < GROUPS; g++) begin
-            pick_valid = pick_valid | group_has[g];
             for (int l = 0; l < LANES; l++) begin
                 for (int b = 0; b < BANKS; b++) begin
-                    if (grant[g][l] && (group_bank[g][l] == 3'(b))) begin
-                        pick_address[b] = pick_address[b] | group_address[g][l];
-                        pick_tag[b]     = pick_tag[b] | {group_beat[g][2:0], 2'(l)};
+                    if (group_bank[g][l] == 3'(b)) begin
+                        pick_valid[b] = pick_valid[b] | grant[g][l];
+                        if (bank_grant[g][l]) begin
+                            pick_address[b] = pick_address[b] | group_address[g][l];
+                            pick_tag[b]     = pick_tag[b] | {group_beat[g][2:0], 2'(l)};
+                        end
                     end
                 end
             end
@@ -416,6 +445,9 @@ module gather_scheduler
         if (!reset) begin
             assert (!index_valid || !row_occupied[insert_row] || ((index_lane_valid & ~grant[ROWS]) == 4'b0000));
             assert ((pick_valid & write_busy) == 8'b0000_0000);
+            for (int l = 0; l < LANES; l++) begin
+                assert ($onehot0(lane_grant[l]));
+            end
         end
     end
 

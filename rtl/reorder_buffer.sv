@@ -14,10 +14,10 @@ module reorder_buffer (
     input  logic [3:0]       insert_tie,
     input  logic             insert_last,
 
-    // Read data registered beside the banks
-    input  logic [7:0]       write_valid,
-    input  logic [7:0][4:0]  write_tag,
-    input  logic [7:0][63:0] write_data,
+    // Read data by lane
+    input  logic [3:0]       write_valid,
+    input  logic [3:0][2:0]  write_beat,
+    input  logic [3:0][63:0] write_data,
 
     // Oldest beat
     output logic [3:0]       head_beat,
@@ -30,7 +30,7 @@ module reorder_buffer (
 );
 
     localparam int ENTRIES = 32;
-    localparam int BANKS   = 8;
+    localparam int LANES   = 4;
 
     // ------------------------------------------------------------------
     // Beat records
@@ -73,31 +73,20 @@ module reorder_buffer (
     // Data slots
     // ------------------------------------------------------------------
 
-    // Slot {beat[2:0], lane}. Each bank writes at most one slot a cycle,
-    // and no two banks carry the same tag.
+    // Slot {beat[2:0], lane} is written from its own lane alone.
     logic [ENTRIES-1:0] present;
     logic [ENTRIES-1:0] slot_write;
     logic [ENTRIES-1:0] slot_free;
     logic [63:0]        slot_data [ENTRIES];
 
     for (genvar e = 0; e < ENTRIES; e++) begin : gen_slot
-        logic [BANKS-1:0] select;
-        logic [63:0]      value;
-        logic [63:0]      stored;
-        logic             slot_clock;
+        localparam int LANE = e % LANES;
+        localparam int BEAT = e / LANES;
 
-        for (genvar b = 0; b < BANKS; b++) begin : gen_select
-            assign select[b] = write_valid[b] && (write_tag[b] == e);
-        end
+        logic [63:0] stored;
+        logic        slot_clock;
 
-        always_comb begin
-            value = '0;
-            for (int b = 0; b < BANKS; b++) begin
-                value = value | (write_data[b] & {64{select[b]}});
-            end
-        end
-
-        assign slot_write[e] = |select;
+        assign slot_write[e] = write_valid[LANE] && (write_beat[LANE] == 3'(BEAT));
 
         clock_gate u_slot_gate (
             .clk         (clk),
@@ -107,16 +96,10 @@ module reorder_buffer (
         );
 
         always_ff @(posedge slot_clock) begin
-            stored <= value;
+            stored <= write_data[LANE];
         end
 
         assign slot_data[e] = stored;
-
-        always_ff @(posedge clk) begin
-            if (!reset) begin
-                assert ((select & (select - 8'd1)) == 8'd0);
-            end
-        end
     end
 
     assign slot_free = beat_pop ? (32'hF << {head[2:0], 2'b00}) : 32'd0;

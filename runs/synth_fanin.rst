@@ -27,7 +27,22 @@ selection, so the slice lands above the planned 48,000 instances at every
 legal fan-in. The rate does not depend on the fan-in, and the run length
 follows it.
 
-``FAN_IN`` is therefore set to 4, the legal value nearest 48,000. Scan swap,
-timing repair and the clock tree add to the count, and the routed count is
-recorded with the routed run. No logic was added or removed to move the
-count.
+``FAN_IN`` was therefore set to 4, the legal value nearest 48,000. No logic
+was added or removed to move the count.
+
+The lane crossbar of run P2 then removed the reorder buffer's per-slot
+selection, and synthesis gave the counts below.
+
+======= ============ ============= ==================
+FAN_IN  Cells        Flip-flops    Area with macros
+======= ============ ============= ==================
+4       39,910       8,668         14,357 um2
+6       45,183       not recorded  not recorded
+======= ============ ============= ==================
+
+With repair and the clock tree adding a few percent, ``FAN_IN`` 6 would come
+nearest 48,000 routed instances. Its placement (run P3) missed the placed
+setup target by far, because the larger merge tree pushed the gather
+scheduler east and split it across the bank row. ``FAN_IN`` stays at 4, with
+about 40,200 instances after placement repair, and ``FAN_IN`` 6 remains the
+count-based choice, open until the scheduler's placement is guided.

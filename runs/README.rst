@@ -1,0 +1,38 @@
+..
+   ------------------------------------------------------------------
+   README.rst    Run table of the sort slice
+   ------------------------------------------------------------------
+
+===============
+Sort Slice Runs
+===============
+
+1. Run Table
+============
+
+Every run of the flow that decided something is listed below, failed ones
+too. Timing is at SS in the ``func`` mode with 5% derates and 40 ps of setup
+uncertainty. Before the clock tree, clocks are ideal and hold is indicative
+only. Overflow is the global-route estimate after placement (total, and the
+largest horizontal and vertical overflow in one gcell). Area is the
+standard-cell area without macros. A dash marks a figure that the stage
+does not give.
+
+===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
+Run   Change                        Stage     WNS (ps)   TNS (ps)  Hold (ps) Overflow           DRC   Area (um2) Commit
+===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
+S1    First synthesis, FAN_IN 8     synthesis -          -         -         -                  -     7,843      8f43909
+S1    FAN_IN 6                      synthesis -          -         -         -                  -     7,195      8f43909
+S1    FAN_IN 4                      synthesis -          -         -         -                  -     6,537      8f43909
+P1    L outline, FAN_IN 4           placement -28.0      -569.3    4.3       137,108 (46 / 24)  -     6,743      04ae3f3
+P2    Lane crossbar                 placement -66.4      -1,291.7  -         747 (4 / 1)        -     5,414      work tree
+P3    FAN_IN 6, placement repair    placement -404.9     -58,875.2 -4.6      0 (0 / 0)          -     6,092      work tree
+P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (1 / 0)          -     5,414      PENDING
+===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
+
+2. Records
+==========
+
+- Run S1: synth_fanin.rst
+- Run P1: place_p1.rst
+- Runs P2 to P4: place_p2.rst

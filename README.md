@@ -8,14 +8,37 @@ the neighbouring column buffer, and streams up to four payload columns out
 in sorted order through a bank-conflict scheduler and a reorder buffer. It
 holds 14 SRAM macros in an L-shaped outline.
 
-LAYOUT_PICTURE
+![Placed sort slice](runs/place.png)
+
+The picture shows the placed block (run P4): the run buffers in the
+north-west arm, the index buffers under the notch, and the row of eight
+gather banks across the south arm.
 
 ## Targets
 
 The table gives each target of the specification against its measured
 figure and the run that measured it.
 
-TARGET_TABLE
+Figures come from the runs named in the last column, recorded in runs/.
+The block is not signed off: the flow stops at global placement so far.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | WNS -53.4 ps placed, ideal clocks | P4 |
+| Placed setup at SS (stage target) | WNS >= -62 ps | -53.4 ps, TNS -981 ps | P4 |
+| Hold at SS and FF | >= 0 | not yet measured | |
+| APB clock, asynchronous | 100 MHz | constrained; early sign-off passes | P4 |
+| Scan shift | 100 MHz, 8 chains | flip-flops swapped; chains not stitched yet | P4 |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | testbench workload |
+| Starting utilization | 53% | 52.5% (north-west arm 48.9%, south 55.2%) | P4 |
+| SLVT share | <= 28% of instances | 0.0% after synthesis | P4 |
+| Instances | about 48,000 | 39,910 after synthesis (FAN_IN 4) | S1 |
+| Static IR drop per rail | <= 3% | not yet measured | |
+| Layer RC correlation | within 10% a layer | not yet measured | |
+| Global-route against extracted slack | within 40 ps, 500 endpoints | not yet measured | |
+| Stage setup margins | stated and met | not yet derived | |
+| Sign-off at SS and FF with OCV | SIGNOFF PASS | not yet run | |
+
 
 ## Use
 
@@ -53,4 +76,11 @@ also needs rumur (Debian package).
 - doc/integration.rst: integration notes
 - runs/: the run table and the records of deciding runs
 
-STATUS
+## Status
+
+The RTL, the testbench, the models and the flow through global placement
+are in place. The testbench passes all nine runs on the RTL, and CI runs the
+mutants. Open items are listed in signoff/pending and in the run records.
+The main ones are the scan chains, the clock tree, routing, the correlation
+record and the whole sign-off run, and the choice of ``FAN_IN`` 6 (nearer the
+planned size, but its placement missed by 400 ps).
