@@ -27,7 +27,7 @@ S1    FAN_IN 4                      synthesis -          -         -         -  
 P1    L outline, FAN_IN 4           placement -28.0      -569.3    4.3       137,108 (46 / 24)  -     6,743      04ae3f3
 P2    Lane crossbar                 placement -66.4      -1,291.7  -         747 (4 / 1)        -     5,414      work tree
 P3    FAN_IN 6, placement repair    placement -404.9     -58,875.2 -4.6      0 (0 / 0)          -     6,092      work tree
-P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (1 / 0)          -     5,414      PENDING
+P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (1 / 0)          -     5,414      ee7ef46
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
