@@ -47,6 +47,7 @@ levels above adds to it.
 =================
 
 The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the final
-netlist, SPEF, and the SDC of each mode. ``make views`` builds them from the
-routed database. The SRAM timing in the Liberty rests on the kit's
-typical-only macro views, so it is an estimate.
+netlist, SPEF, and the SDC of each mode, all built from the routed
+database. The flow does not reach routing yet, so none of them exists. The
+SRAM timing in the Liberty will rest on the kit's typical-only macro views,
+so it will be an estimate.

@@ -166,9 +166,10 @@ its requests have been picked. The four reorder slots of a beat are
 allocated together at window insert and freed on the edge the beat enters
 the output register. A request whose beat is eight or more beats ahead of
 the oldest beat in flight stays in the window unpicked until that beat
-leaves, so no slot is written while it is occupied. The cycle-level model
-shows that at 32 slots nearly every insert stall is on reorder slots, so the
-reorder buffer, not the window, sets the rate.
+leaves, so no slot is written while it is occupied. With picks by bank
+alone, the cycle-level model put nearly every insert stall at 32 slots on
+the reorder slots. With the lane rule below, about 45% fall on the window,
+so both bound the rate.
 
 A payload write takes its banks ahead of reads. The loader announces the
 banks of a write two cycles ahead, and the scheduler picks none of them in

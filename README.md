@@ -19,7 +19,8 @@ gather banks across the south arm.
 The table gives each target of the specification against its measured
 figure and the run that measured it.
 
-Figures come from the runs named in the last column, recorded in runs/.
+Figures come from the runs named in the last column, recorded in runs/,
+at commit ee7ef46.
 The block is not signed off: the flow stops at global placement so far.
 
 | Target | Limit | Measured | Run |
