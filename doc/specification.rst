@@ -33,16 +33,16 @@ Sort Slice Interface, which this document does not repeat.
 The slice has five units on the core clock and one on the APB clock, listed
 below with their SRAMs.
 
-================ ================ ========================== ===============================================
-Unit             Module           Macros                     Function
-================ ================ ========================== ===============================================
-Run buffer       ``run_buffer``   4 x ``fakeram_256x64``     Ping-pong run storage, batch descriptors
-Merge tree       ``merge_tree``   none                       ``FAN_IN`` leaf queues, ``FAN_IN - 1`` nodes
-Tie resolver     ``tie_resolver`` none                       Tie groups of up to eight, suffix fetch
-Index buffer     ``index_buffer`` 2 x ``fakeram7_128x64``    Ping-pong store of sorted row indices
-Gather           ``gather``       8 x ``fakeram_256x64``     Payload load, bank scheduler, reorder buffer
-Registers        ``apb_registers`` none                      APB slave, crossings, framing counter
-================ ================ ========================== ===============================================
+================ ================== ========================== ===============================================
+Unit             Module             Macros                     Function
+================ ================== ========================== ===============================================
+Run buffer       ``run_buffer``     4 x ``fakeram_256x64``     Ping-pong run storage, batch descriptors
+Merge tree       ``merge_tree``     none                       ``FAN_IN`` leaf queues, ``FAN_IN - 1`` nodes
+Tie resolver     ``tie_resolver``   none                       Tie groups of up to eight, suffix fetch
+Index buffer     ``index_buffer``   2 x ``fakeram7_128x64``    Ping-pong store of sorted row indices
+Gather           ``gather``         8 x ``fakeram_256x64``     Payload load, bank scheduler, reorder buffer
+Registers        ``apb_registers``   none                      APB slave, crossings, framing counter
+================ ================== ========================== ===============================================
 
 Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
 ``sram_128x64`` around the macros, ``clock_gate`` around ``ICGx1_ASAP7_75t_R``,
@@ -268,12 +268,12 @@ reset by the same ``rst_n``, so no transfer spans a core reset.
 
 The slice has two modes, listed below.
 
-========= ========== ============= =============================
-Mode      ``scan_en``  ``test_mode``   Clocks
-========= ========== ============= =============================
-``func``  0          0             ``clk`` 1.25 ns, ``pclk`` 10 ns
-``shift`` 1          1             Both 10 ns
-========= ========== ============= =============================
+========= ============= =============== ================================
+Mode      ``scan_en``   ``test_mode``   Clocks
+========= ============= =============== ================================
+``func``  0             0               ``clk`` 1.25 ns, ``pclk`` 10 ns
+``shift`` 1             1               Both 10 ns
+========= ============= =============== ================================
 
 5. Ports and Floorplan Edges
 ============================
@@ -408,7 +408,7 @@ it gives the flip-flops and clock buffers.
 --------------
 
 The self-checking top-level testbench is written from the Sort Slice
-Interface by an author who did not write the RTL. It has nine runs, named by
+Interface by an author who did not write the RTL. It has ten runs, named by
 their ``+test=`` argument, and the design review table gives the run that
 covers each finding.
 
@@ -441,15 +441,15 @@ full size, listed below.
 ================================= ===========================================
 Failing rule                      Testbench case
 ================================= ===========================================
-The gather takes whichever index  Three one-column batches back to back, the
-half is full first                payload of the second held back until the
-                                  third batch's indices are complete
-Column c of a batch waits for     Column counts 4, 1, 4 on consecutive
-column c of the previous batch    batches under full traffic
-A region is freed when its last   Two 512-row batches back to back whose last
-request enters the window         sorted rows all fall in bank 0
-An insert is allowed while a      ``gather_ready`` held low for 64 cycles in
-reorder slot is occupied          the middle of a 512-row batch
+The gather takes whichever index  Run ``hazards``: three one-column batches,
+half is full first                the second one's payload held back until
+                                  the third batch's indices are complete
+Column c of a batch waits for     Run ``config``: column counts 4, 1, 4 on
+column c of the previous batch    consecutive batches under full traffic
+A region is freed when its last   Run ``hazards``: two 512-row batches whose
+request enters the window         last sorted rows all fall in bank 0
+An insert is allowed while a      Run ``hazards``: ``gather_ready`` held low
+reorder slot is occupied          for 64 cycles within a 512-row batch
 ================================= ===========================================
 
 11.3 Layout runs

@@ -1169,9 +1169,11 @@ module sort_slice_tb;
         plan = '{9, 3, 12, 1, 8, 20, 2, 1, 9, 5, 1, 30};
         send(planned_batch(101, 3, plan, fan_in, 30));
 
-        // Groups of exactly eight and nine, and suffixes all alike
+        // Groups of exactly eight and nine, with suffixes close together
         plan = '{8, 9, 8, 1, 2, 8};
         send(planned_batch(36, 4, plan, fan_in, 100));
+        plan = '{8, 8, 8, 8, 8, 8, 8, 8};
+        send(planned_batch(64, 1, plan, fan_in, 100));
 
         // A full batch of mixed groups
         send(random_batch(512, 1, fan_in, 1'b0, 60, 3, 30));

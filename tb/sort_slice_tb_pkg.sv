@@ -411,13 +411,20 @@ package sort_slice_tb_pkg;
         foreach (rows[i])
             item.row.push_back(16'(rows[i]));
 
-        // Suffixes, some equal and some differing in one 16-bit slice
+        // Suffixes, some equal and some differing in one 16-bit slice. At
+        // 100% they all sit close to one value, so members decide at every
+        // slice and by row.
         shared[0] = rng.next();
         shared[1] = rng.next();
         for (int r = 0; r < size; r++) begin
             int draw;
             draw = rng.below(100);
-            if (draw < equal_suffix_percent)
+            if (equal_suffix_percent >= 100) begin
+                bit [63:0] value;
+                value = shared[0];
+                value[rng.below(4)*16 +: 16] = 16'(rng.below(3));
+                item.suffix[r] = value;
+            end else if (draw < equal_suffix_percent)
                 item.suffix[r] = shared[rng.below(2)];
             else if (draw < 2 * equal_suffix_percent)
                 item.suffix[r] = near(rng, shared[rng.below(2)], 4);

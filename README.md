@@ -80,7 +80,7 @@ also needs rumur (Debian package).
 ## Status
 
 The RTL, the testbench, the models and the flow through global placement
-are in place. The testbench passes all nine runs on the RTL, and CI runs the
+are in place. The testbench passes all ten runs on the RTL, and CI runs the
 mutants. Open items are listed in signoff/pending and in the run records.
 The main ones are the scan chains, the clock tree, routing, the correlation
 record and the whole sign-off run, and the choice of ``FAN_IN`` 6 (nearer the
