@@ -40,9 +40,15 @@ FAN_IN  Cells        Flip-flops    Area with macros
 6       45,183       not recorded  not recorded
 ======= ============ ============= ==================
 
-With repair and the clock tree adding a few percent, ``FAN_IN`` 6 would come
-nearest 48,000 routed instances. Its placement (run P3) missed the placed
-setup target by far, because the larger merge tree pushed the gather
-scheduler east and split it across the bank row. ``FAN_IN`` stays at 4, with
-about 40,200 instances after placement repair, and ``FAN_IN`` 6 remains the
-count-based choice, open until the scheduler's placement is guided.
+The growth measured so far is small. The scan swap adds no cell, and the
+placement repair of run P4 added 320 buffers to the 39,896 synthesized
+cells (0.8%), for 40,216 placed. The clock tree and hold repair are not run
+yet. A few hundred tree buffers and one to five thousand hold buffers (the
+SRAM inputs need up to five each) are expected, which puts the routed count
+near 41,000 to 45,000 at ``FAN_IN`` 4 and near 46,500 to 50,500 at ``FAN_IN``
+6. ``FAN_IN`` 6 would therefore come nearest 48,000 routed instances.
+
+Its placement (run P3) missed the placed setup target by far, because the
+larger merge tree pushed the gather scheduler east and split it across the
+bank row. ``FAN_IN`` stays at 4, and ``FAN_IN`` 6 remains the count-based
+choice, open until the scheduler's placement is guided.

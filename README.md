@@ -31,9 +31,9 @@ The block is not signed off: the flow stops at global placement so far.
 | APB clock, asynchronous | 100 MHz | constrained; early sign-off passes | P4 |
 | Scan shift | 100 MHz, 8 chains | flip-flops swapped; chains not stitched yet | P4 |
 | Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | testbench workload |
-| Starting utilization | 53% | 52.5% (north-west arm 48.9%, south 55.2%) | P4 |
+| Starting utilization | 53% | 52.7% (north-west arm 51.9%, south 53.1%; 60% limit per arm) | P4, floorplan check |
 | SLVT share | <= 28% of instances | 0.0% after synthesis | P4 |
-| Instances | about 48,000 | 39,910 after synthesis (FAN_IN 4) | S1 |
+| Instances | about 48,000 | 39,896 after synthesis, 40,216 placed (FAN_IN 4) | S1, P4 |
 | Static IR drop per rail | <= 3% | not yet measured | |
 | Layer RC correlation | within 10% a layer | not yet measured | |
 | Global-route against extracted slack | within 40 ps, 500 endpoints | not yet measured | |
