@@ -8,7 +8,7 @@ CONFIG  := signoff/$(DESIGN).toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all test ci ci-flow signoff early lock
+.PHONY: all test ci ci-flow signoff early lock xcheck xcheck-fails
 
 all: test
 
@@ -22,11 +22,19 @@ test:
 lock:
 	signoff lock
 
+# No control output may be unknown after reset (Icarus, four states)
+xcheck:
+	scripts/xcheck.sh --out $(BUILD)/xcheck
+
+# The X check must fail on a control register left without reset
+xcheck-fails:
+	! scripts/xcheck.sh --fault tests/cases/xcheck_fault.patch --out $(BUILD)/xcheck_fault
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: test ci-flow
+ci: test xcheck xcheck-fails ci-flow
 
 # Placement checks fail on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply.

@@ -290,7 +290,8 @@ A transfer completes in its access phase with ``pready`` high, without wait
 states outside reset. ``pslverr`` is set on a write to any address other than
 CONFIG, on a CONFIG write with a value out of range, and on a read of an
 address not in the map. A transfer with ``pslverr`` changes nothing, and a
-read with ``pslverr`` returns zero. Reserved bits read as zero.
+read with ``pslverr`` returns zero. Reserved bits read as zero. ``pslverr`` is
+low in every cycle that follows a cycle with ``psel`` low.
 
 5.2 Map
 -------

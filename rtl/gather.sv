@@ -289,23 +289,27 @@ module gather
 
     // The scheduler grants at most one read per lane a cycle, so each lane
     // takes its value from at most one of the eight read data registers.
-    logic [BANKS-1:0]       lane_hit [LANES];
+    logic [LANES*BANKS-1:0] lane_hit;
     logic [LANES-1:0]       lane_valid;
     logic [LANES-1:0][2:0]  lane_beat;
     logic [LANES-1:0][63:0] lane_data;
 
+    logic [4:0] lane_tag;
+
     always_comb begin
         lane_beat = '0;
         lane_data = '0;
+        lane_tag  = '0;
         for (int l = 0; l < LANES; l++) begin
             for (int b = 0; b < BANKS; b++) begin
-                lane_hit[l][b] = result_valid[b] && (result_tag[b][1:0] == 2'(l));
-                if (lane_hit[l][b]) begin
-                    lane_beat[l] = lane_beat[l] | result_tag[b][4:2];
+                lane_tag            = result_tag[b];
+                lane_hit[l*BANKS+b] = result_valid[b] && (lane_tag[1:0] == 2'(l));
+                if (lane_hit[l*BANKS+b]) begin
+                    lane_beat[l] = lane_beat[l] | lane_tag[4:2];
                     lane_data[l] = lane_data[l] | result_data[b];
                 end
             end
-            lane_valid[l] = |lane_hit[l];
+            lane_valid[l] = |lane_hit[l*BANKS +: BANKS];
         end
     end
 
@@ -367,7 +371,7 @@ module gather
         if (!reset) begin
             assert ((write_enable & read_valid) == '0);
             for (int l = 0; l < LANES; l++) begin
-                assert ($onehot0(lane_hit[l]));
+                assert ((lane_hit[l*BANKS +: BANKS] & (lane_hit[l*BANKS +: BANKS] - 1'b1)) == '0);
             end
         end
     end

@@ -236,7 +236,7 @@ module gather_scheduler
     logic [LANES-1:0]            bank_grant [GROUPS];
     logic [LANES-1:0]            lane_taken [GROUPS];
     logic [LANES-1:0]            grant [GROUPS];
-    logic [GROUPS-1:0]           lane_grant [LANES];
+    logic [LANES*GROUPS-1:0]     lane_grant;
 
     logic [BANKS-1:0]            pick_valid;
     logic [BANKS-1:0][7:0]       pick_address;
@@ -317,7 +317,7 @@ module gather_scheduler
             end
             grant[g] = bank_grant[g] & ~lane_taken[g];
             for (int l = 0; l < LANES; l++) begin
-                lane_grant[l][g] = grant[g][l];
+                lane_grant[l*GROUPS+g] = grant[g][l];
             end
         end
     end
@@ -446,7 +446,7 @@ module gather_scheduler
             assert (!index_valid || !row_occupied[insert_row] || ((index_lane_valid & ~grant[ROWS]) == 4'b0000));
             assert ((pick_valid & write_busy) == 8'b0000_0000);
             for (int l = 0; l < LANES; l++) begin
-                assert ($onehot0(lane_grant[l]));
+                assert ((lane_grant[l*GROUPS +: GROUPS] & (lane_grant[l*GROUPS +: GROUPS] - 1'b1)) == '0);
             end
         end
     end

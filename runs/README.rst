@@ -36,4 +36,4 @@ P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (
 - Run S1: synth_fanin.rst
 - Run P1: place_p1.rst
 - Runs P2 to P4: place_p2.rst
-- Run M1: mutants_m1.rst
+- Runs M1 and M2: mutants_m1.rst

@@ -3,9 +3,9 @@
    mutants_m1.rst    First mutant run of the testbench
    ------------------------------------------------------------------
 
-========================
-Run M1: First Mutant Run
-========================
+==============================
+Runs M1 and M2: Mutant Runs
+==============================
 
 1. Run
 ======
@@ -23,8 +23,12 @@ verdict: the mutants check passed both bars, with six survivors.
 2. Survivors
 ============
 
-Each survivor and the reason it was not caught are listed below. None was
-answered by a new test in this run.
+Each survivor and the reason it was not caught are listed below. Draw 102
+was answered at once: the Sort Slice Interface now states that ``pslverr``
+is low after a cycle with ``psel`` low, and the testbench holds it to that.
+The next run (M2, after the RTL's assertions were rewritten without
+``$onehot0`` for the four-state check) caught it, and its draw numbers the
+reset mutant 9 instead of 8. The other five survive.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +58,8 @@ answered by a new test in this run.
        compare is redundant logic.
    * - 102
      - ``pslverr`` term ``psel`` stuck at 1
-     - Changes ``pslverr`` only outside a transfer, where the Sort Slice
-       Interface does not define it.
+     - Changed ``pslverr`` only outside a transfer, where the Sort Slice
+       Interface did not define it. Caught in run M2.
    * - 104
      - ``tie_resolver`` slot 7 compare inverted
      - As draw 94.

@@ -35,7 +35,7 @@ mkdir -p "$out"
 
 # Design files in compile order
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-for file in "${files[@]}" tests/cases/xcheck_tb.sv tests/fixtures/ICGx1_ASAP7_75t_R.v; do
+for file in "${files[@]}" tests/cases/xcheck_tb.sv tests/cases/ICGx1_ASAP7_75t_R.v; do
     [ -f "$file" ] || { echo "xcheck: missing $file"; echo "XCHECK FAIL"; exit 1; }
 done
 
@@ -53,7 +53,7 @@ fi
 sources=("${files[@]}")
 if [ "$elaborate" -eq 1 ]; then
     {
-        echo "read_verilog -lib rtl/macros/fakeram_256x64.v rtl/macros/fakeram7_128x64.v tests/fixtures/ICGx1_ASAP7_75t_R.v"
+        echo "read_verilog -lib rtl/macros/fakeram_256x64.v rtl/macros/fakeram7_128x64.v tests/cases/ICGx1_ASAP7_75t_R.v"
         echo "read_slang ${files[*]} --top sort_slice"
         echo "hierarchy -top sort_slice"
         echo "proc"
@@ -68,7 +68,7 @@ fi
 
 # Build and run
 iverilog -g2012 -s xcheck_tb -o "$out/xcheck.vvp" \
-    "${sources[@]}" rtl/macros/*.v tests/fixtures/ICGx1_ASAP7_75t_R.v tests/cases/xcheck_tb.sv \
+    "${sources[@]}" rtl/macros/*.v tests/cases/ICGx1_ASAP7_75t_R.v tests/cases/xcheck_tb.sv \
     > "$out/build.log" 2>&1 || { grep -v "sorry\|warning" "$out/build.log" || true; echo "XCHECK FAIL"; exit 1; }
 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1 || true
 cat "$out/run.log"

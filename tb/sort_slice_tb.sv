@@ -770,6 +770,17 @@ module sort_slice_tb;
     int apb_low_edges;
     int apb_high_edges;
 
+    // pslverr follows a cycle with psel low as low
+    bit apb_select_seen;
+    bit apb_select_before;
+
+    always @(pclk_sample) begin
+        if (apb_select_seen && !apb_select_before && pslverr !== 1'b0)
+            fail("pslverr high after a cycle without psel");
+        apb_select_before = psel;
+        apb_select_seen   = 1'b1;
+    end
+
     always @(pclk_sample) begin
         if (!presetn) begin
             if (apb_was_high)

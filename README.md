@@ -2,11 +2,12 @@
 
 The sort slice is the key-prefix merge sort and payload gather block of a
 columnar analytics accelerator, built in ASAP7 at 800 MHz. It takes batches
-of up to 512 key records as sorted runs, merges them in an eight-input
-compare-select tree, resolves equal prefixes with key suffixes fetched from
-the neighbouring column buffer, and streams up to four payload columns out
-in sorted order through a bank-conflict scheduler and a reorder buffer. It
-holds 14 SRAM macros in an L-shaped outline.
+of up to 512 key records as sorted runs, merges them in a tree of
+compare-select nodes (four inputs, `FAN_IN` 4, legal from 4 to 12), resolves equal
+prefixes with key suffixes fetched from the neighbouring column buffer, and
+streams up to four payload columns out in sorted order through a
+bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
+L-shaped outline.
 
 ![Placed sort slice](runs/place.png)
 
@@ -17,11 +18,9 @@ gather banks across the south arm.
 ## Targets
 
 The table gives each target of the specification against its measured
-figure and the run that measured it.
-
-Figures come from the runs named in the last column, recorded in runs/,
-at commit ee7ef46.
-The block is not signed off: the flow stops at global placement so far.
+figure and the run that measured it. The runs are recorded in runs/, and
+the figures are from commit ee7ef46. The block is not signed off: the flow
+stops at global placement so far.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +57,9 @@ Other targets:
 | `make model`      | Murphi models and the cycle-level scheduler model      |
 | `make synth`      | Synthesis in OpenROAD-flow-scripts                     |
 | `make place`      | Floorplan, power grid, scan swap and global placement  |
-| `make signoff`    | Every stage to GDS, then the whole sign-off run        |
+| `make signoff`    | The whole sign-off run (fails until the flow reaches GDS) |
+| `make check-floorplan` | The floorplan and scan targets on the placed database |
+| `scripts/xcheck.sh` | Four-state simulation: no control output unknown after reset |
 
 `build/` holds every built file. It may be a link to a cache folder.
 
@@ -83,5 +84,5 @@ The RTL, the testbench, the models and the flow through global placement
 are in place. The testbench passes all ten runs on the RTL, and CI runs the
 mutants. Open items are listed in signoff/pending and in the run records.
 The main ones are the scan chains, the clock tree, routing, the correlation
-record and the whole sign-off run, and the choice of ``FAN_IN`` 6 (nearer the
+record and the whole sign-off run, and the choice of `FAN_IN` 6 (nearer the
 planned size, but its placement missed by 400 ps).
