@@ -29,6 +29,7 @@ stops at global placement so far.
 | Hold at SS and FF | >= 0 | not yet measured | |
 | APB clock, asynchronous | 100 MHz | constrained; early sign-off passes | P4 |
 | Scan shift | 100 MHz, 8 chains | flip-flops swapped; chains not stitched yet | P4 |
+| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | `make xcheck` |
 | Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | testbench workload |
 | Starting utilization | 53% | 52.7% (north-west arm 51.9%, south 53.1%; 60% limit per arm) | P4, floorplan check |
 | SLVT share | <= 28% of instances | 0.0% after synthesis | P4 |
@@ -47,8 +48,10 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run signoff/sort_slice.toml --only lock,design,bench,mutants`.
-CI (`.ci/run`) then runs the flow through global placement, the early
-sign-off of the placed database and the floorplan check (`make ci-flow`).
+CI (`.ci/run`) then runs the four-state X check (`make xcheck xcheck-fails`)
+and the flow through global placement, with the placement checks, the
+early sign-off of the placed database and the floorplan check
+(`make ci-flow`).
 
 Other targets:
 
