@@ -39,10 +39,12 @@ load_last          in    1    Last beat of a column
 suffix_req_valid   out   1    Suffix request valid
 suffix_req_ready   in    1    Suffix request accepted when both are high
 suffix_req_row     out   16   Row whose suffix is requested
+suffix_req_batch   out   16   Batch of that row
 suffix_rsp_valid   in    1    Suffix response valid
 suffix_rsp_ready   out   1    Suffix response accepted when both are high
 suffix_rsp_data    in    64   Key suffix
 suffix_rsp_row     in    16   Row of the suffix, echoed from the request
+suffix_rsp_batch   in    16   Batch of the suffix, echoed from the request
 gather_valid       out   1    Gathered beat valid
 gather_ready       in    1    Gathered beat accepted when both are high
 gather_data        out   256  Four payload values in sorted order
@@ -92,7 +94,10 @@ applies to every batch whose first run record is accepted after
 record was accepted before the write. For a batch that starts while a write
 is on its way, either value can apply.
 
-Batches are numbered from 0 after each core reset, modulo 65,536.
+Batches are numbered from 0 after each core reset, modulo 65,536, in the
+order in which their first run records are accepted. The ingest and the
+column buffer count batches in the same way, since they are reset by the
+same ``rst_n``.
 
 2.2 Run stream
 --------------
@@ -126,7 +131,7 @@ payload values are not specified.
 ``run_ready`` is low while the core is in reset, until the core holds a
 configuration after a core reset, while both run-buffer halves are in use,
 and, at a batch's first record, while three batches are waiting for their
-payload.
+payload or while a CONFIG write is awaited after an APB reset (section 4.3).
 
 2.3 Payload load
 ----------------
@@ -162,10 +167,12 @@ stream until a payload beat is accepted, or the two streams deadlock.
 Records with equal prefixes within a batch form a tie group. A group of two
 to eight records is resolved. The slice issues one request per member, in
 the order in which the members left the merge, with the member's 16-bit row
-on ``suffix_req_row``. The column buffer answers each request once, with the
-64-bit suffix on ``suffix_rsp_data`` and the same row on ``suffix_rsp_row``.
-Responses may come in any order and with any delay, from the cycle after
-the request's transfer onwards.
+on ``suffix_req_row`` and the number of its batch on ``suffix_req_batch``.
+The column buffer can hold the suffixes of several batches, and it answers
+each request once from the batch named, with the 64-bit suffix on
+``suffix_rsp_data`` and the same row and batch on ``suffix_rsp_row`` and
+``suffix_rsp_batch``. Responses may come in any order and with any delay,
+from the cycle after the request's transfer onwards.
 
 The group is then ordered by suffix, and equal suffixes by row, both as
 unsigned numbers. The slice resolves one group at a time. It issues no
@@ -173,8 +180,8 @@ request for the next group until every member of the current group has been
 answered, and it waits for the answers without a time limit.
 
 A response is matched to a request of the current group with the same row
-that has not been answered. A response that matches none is dropped and
-counted in UNMATCHED. Where one row appears twice in a group, a response
+and batch that has not been answered. A response that matches none, such as
+one that names another batch, is dropped and counted in UNMATCHED. Where one row appears twice in a group, a response
 answers the earliest unanswered member.
 
 A group of more than eight records is not resolved. Its members leave in
@@ -247,6 +254,9 @@ only the latest is kept. BATCH shows which one was read.
 the slice in two stages of their own clock. Each must be held low for at
 least eight cycles of ``clk`` and four cycles of ``pclk``, with both clocks
 running. Each domain leaves reset two of its own cycles after its pin rises.
+A shorter pulse is not supported, because the other domain's copy of the
+reset can miss it, and the slice would then wait for a configuration that
+is never sent.
 
 4.2 Core reset alone
 --------------------
@@ -268,12 +278,20 @@ numbers start again from 0.
 4.3 APB reset alone
 -------------------
 
-A low ``presetn`` returns the registers to their reset values and then sends
-that configuration to the core, where it applies from the next batch whose
-first record is accepted after it arrives. The core keeps running. Batches
-in flight keep their configuration, and batches that start during the APB
-reset take the configuration that the core held. Reports made during the APB
-reset are not lost: the latest one is delivered after it.
+A low ``presetn`` returns the registers to their reset values and sends
+that configuration to the core. The core keeps running, and batches in
+flight keep their configuration. A batch whose first record was accepted
+before the core saw the APB reset finishes normally. The core then holds
+``run_ready`` low at the next batch's first record until a configuration
+from a CONFIG write made after the APB reset has arrived, because the
+neighbours' batch size is not known to the slice until software restores
+it. Software writes CONFIG after an APB reset, even with the reset values,
+and the next batch starts once ``CONFIG_BUSY`` has fallen. Reports made
+during the APB reset are not lost: the latest one is delivered after it.
+
+This hold applies only when the core already held a configuration at the
+APB reset. After a core reset, and at power-up with both resets, the core
+uses the configuration that the APB side sends without a CONFIG write.
 
 ``pready`` is low while the APB side is in reset, including the two ``pclk``
 cycles after ``presetn`` rises, so a transfer that starts in the first cycle
@@ -353,6 +371,12 @@ APB transfer in the first cycle    It waits on ``pready`` and completes after
 after presetn rises                the APB side leaves reset.
 Run record in the first cycle      Not accepted until the core holds its
 after rst_n rises                  configuration, then accepted normally.
+First record of a batch after an   Not accepted until a configuration from a
+APB reset alone                    CONFIG write after the reset has arrived.
+                                   Records of the batch in progress are
+                                   accepted.
+Suffix response naming another     Dropped and counted in UNMATCHED. The
+batch                              request stays unanswered.
 ================================== ==========================================
 
 7. Scan
