@@ -72,8 +72,8 @@ set_output_delay {*}$core -max 500 $load_out
 set_output_delay {*}$core -min 0   $load_out
 
 # Key-suffix request and response
-set suffix_in  [get_ports {suffix_req_ready suffix_rsp_valid suffix_rsp_data[*] suffix_rsp_row[*]}]
-set suffix_out [get_ports {suffix_req_valid suffix_req_row[*] suffix_rsp_ready}]
+set suffix_in  [get_ports {suffix_req_ready suffix_rsp_valid suffix_rsp_data[*] suffix_rsp_row[*] suffix_rsp_batch[*]}]
+set suffix_out [get_ports {suffix_req_valid suffix_req_row[*] suffix_req_batch[*] suffix_rsp_ready}]
 set_input_delay  {*}$core -max 440 $suffix_in
 set_input_delay  {*}$core -min 0   $suffix_in
 set_output_delay {*}$core -max 440 $suffix_out
@@ -87,9 +87,9 @@ set_input_delay  {*}$core -min 0   $gather_in
 set_output_delay {*}$core -max 680 $gather_out
 set_output_delay {*}$core -min 0   $gather_out
 
-# Scan
-set scan_in  [get_ports {scan_en test_mode scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# Scan, chains 0 to 6
+set scan_in  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core -max 625 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 625 $scan_out
@@ -112,6 +112,12 @@ set_input_delay  {*}$apb -max 5000 $apb_in
 set_input_delay  {*}$apb -min 0    $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
+
+# Scan, chain 7
+set_input_delay  {*}$apb -max 5000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------
 # Asynchronous resets

@@ -53,12 +53,20 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set core_in  [get_ports {rst_n run_valid run_data[*] run_last load_valid load_data[*] load_last suffix_req_ready suffix_rsp_valid suffix_rsp_data[*] suffix_rsp_row[*] gather_ready scan_en test_mode scan_in[*]}]
-set core_out [get_ports {run_ready load_ready suffix_req_valid suffix_req_row[*] suffix_rsp_ready gather_valid gather_data[*] gather_keep[*] gather_tie[*] gather_last scan_out[*]}]
+set core_in  [get_ports {rst_n run_valid run_data[*] run_last load_valid load_data[*] load_last suffix_req_ready suffix_rsp_valid suffix_rsp_data[*] suffix_rsp_row[*] suffix_rsp_batch[*] gather_ready scan_en test_mode}]
+set core_out [get_ports {run_ready load_ready suffix_req_valid suffix_req_row[*] suffix_req_batch[*] suffix_rsp_ready gather_valid gather_data[*] gather_keep[*] gather_tie[*] gather_last}]
 set_input_delay  {*}$core -max 5000 $core_in
 set_input_delay  {*}$core -min 0    $core_in
 set_output_delay {*}$core -max 5000 $core_out
 set_output_delay {*}$core -min 0    $core_out
+
+# Scan chains 0 to 6
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 5000 $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 5000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
 
 # ------------------------------------------------------------------
 # APB clock ports
@@ -72,6 +80,14 @@ set_input_delay  {*}$apb -max 5000 $apb_in
 set_input_delay  {*}$apb -min 0    $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
+
+# Scan chain 7 holds every pclk register.
+set apb_scan_in  [get_ports {scan_in[7]}]
+set apb_scan_out [get_ports {scan_out[7]}]
+set_input_delay  {*}$apb -max 5000 $apb_scan_in
+set_input_delay  {*}$apb -min 0    $apb_scan_in
+set_output_delay {*}$apb -max 5000 $apb_scan_out
+set_output_delay {*}$apb -min 0    $apb_scan_out
 
 # ------------------------------------------------------------------
 # Clock domain crossings

@@ -18,9 +18,11 @@ because the slice relies on them and does not check them.
   by the same ``rst_n`` as the slice, so that no transfer spans a core reset.
   A neighbour that keeps state across the slice's reset will see its
   transfers dropped or answered out of step.
-- The column buffer answers every suffix request exactly once, with the
-  requested row echoed on ``suffix_rsp_row``. The slice waits for the answers
-  without a time limit, so a lost response stops the merge.
+- The column buffer answers every suffix request exactly once, from the
+  batch named on ``suffix_req_batch``, with the requested row and batch
+  echoed on ``suffix_rsp_row`` and ``suffix_rsp_batch``. It numbers batches
+  as the slice does, from 0 after each core reset. The slice waits for the
+  answers without a time limit, so a lost response stops the merge.
 - The payload source sends a batch's payload only after the batch's first
   run record has been accepted, and never holds back the run stream until a
   payload beat is accepted. Otherwise the two streams deadlock.
@@ -28,6 +30,8 @@ because the slice relies on them and does not check them.
   at least eight ``clk`` and four ``pclk`` cycles.
 - Software writes CONFIG and waits for ``CONFIG_BUSY`` to fall before the
   first run record of the batch that must use the new value.
+- Software writes CONFIG after every APB reset, even with the reset values.
+  Until that write arrives, the slice accepts no new batch.
 
 2. Physical
 ===========

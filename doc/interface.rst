@@ -181,8 +181,9 @@ answered, and it waits for the answers without a time limit.
 
 A response is matched to a request of the current group with the same row
 and batch that has not been answered. A response that matches none, such as
-one that names another batch, is dropped and counted in UNMATCHED. Where one row appears twice in a group, a response
-answers the earliest unanswered member.
+one that names another batch, is dropped and counted in UNMATCHED. Where
+one row appears twice in a group, a response answers the earliest
+unanswered member.
 
 A group of more than eight records is not resolved. Its members leave in
 merge order, which is the order of their runs, and within a run the order of
@@ -255,8 +256,8 @@ the slice in two stages of their own clock. Each must be held low for at
 least eight cycles of ``clk`` and four cycles of ``pclk``, with both clocks
 running. Each domain leaves reset two of its own cycles after its pin rises.
 A shorter pulse is not supported, because the other domain's copy of the
-reset can miss it, and the slice would then wait for a configuration that
-is never sent.
+reset can then miss it or fail to overlap it, and the configuration
+handshake can lose or repeat a transfer.
 
 4.2 Core reset alone
 --------------------
@@ -280,8 +281,9 @@ numbers start again from 0.
 
 A low ``presetn`` returns the registers to their reset values and sends
 that configuration to the core. The core keeps running, and batches in
-flight keep their configuration. A batch whose first record was accepted
-before the core saw the APB reset finishes normally. The core then holds
+flight keep their configuration. The core sees the APB reset from the sixth
+rising edge of ``clk`` after ``presetn`` falls, and a batch whose first record
+was accepted before that edge finishes normally. The core then holds
 ``run_ready`` low at the next batch's first record until a configuration
 from a CONFIG write made after the APB reset has arrived, because the
 neighbours' batch size is not known to the slice until software restores

@@ -60,12 +60,14 @@ N+1 are loaded into the gather banks as batch N frees their column regions.
 Up to four batches are in flight, so the configuration is bound to each
 batch. When a batch's first run record is accepted, the batch size and
 column count held by the core are captured with a batch number into a batch
-descriptor. The descriptor travels with the run-buffer half, then with the
-index-buffer half to the gather, and through a three-entry queue to the
-payload loader. In steady state the loader works one batch ahead of the
-gather and at most two further batches have started, so three entries hold
-every descriptor that the loader still needs. A fourth batch's first record
-waits until an entry is free.
+descriptor. The number counts first records from 0 after each core reset and
+wraps at 65,536, which is the count that the column buffer keeps. The
+descriptor travels with the run-buffer half, then with the index-buffer half
+to the gather, and through a three-entry queue to the payload loader. In
+steady state the loader works one batch ahead of the gather and at most two
+further batches have started, so three entries hold every descriptor that
+the loader still needs. A fourth batch's first record waits until an entry
+is free.
 
 Each buffer changes owner by a handshake: a run half from ingest to merge
 and back, an index half from the tie resolver to the gather and back, and
@@ -113,11 +115,16 @@ same prefix. A record with no equal neighbour passes straight on, and the
 batch's last record releases the held record and closes any open group.
 
 A group of two to eight records is kept in an eight-entry group buffer. A
-suffix request is issued for each member, responses are matched by their
-echoed row, and the group is ordered by (suffix, row) once all responses are
-in. A group of more than eight is written in merge order, each member is
-marked, and the batch's count of such groups is kept for its report. The
-merge tree stalls while a group is resolved.
+suffix request is issued for each member, with the batch number of the
+descriptor that the tie resolver holds. The record stream stops at the
+batch's last record until the batch is closed, so that descriptor always
+belongs to the group being resolved. A response is registered at the port
+and matched by its echoed row and batch. The batch is compared once with the
+held number, so a response that names another batch matches no member and
+is dropped and counted. The group is ordered by (suffix, row) once all
+responses are in. A group of more than eight is written in merge order, each
+member is marked, and the batch's count of such groups is kept for its
+report. The merge tree stalls while a group is resolved.
 
 Row indices are local to the batch, so 9 bits are used. They are written as
 16-bit entries, four per 64-bit word, into the filling index-buffer half.
@@ -242,8 +249,10 @@ Clock    Port    Period in func   Period in shift   Registers
 
 Configuration crosses from ``pclk`` to ``clk`` by a toggle request through
 ``sync_cell``, while the transfer register stays stable until the acknowledge
-returns. Reports cross back in the same way. The core applies a
-configuration through the batch descriptor.
+returns. The transfer register holds the batch size, the column count and a
+written flag, which is set when CONFIG has been written since the last APB
+reset. Reports cross back in the same way. The core applies a configuration
+through the batch descriptor.
 
 4.2 Resets
 ----------
@@ -258,10 +267,47 @@ synchronized into the other domain, and both halves of each handshake are
 held in reset while either side is. After a core reset the APB side sends
 the whole configuration again, and ``run_ready`` and ``load_ready`` stay low
 until the core holds it. APB writes during a core reset are accepted and
-delivered after it. An APB reset alone returns the registers to their
-defaults and sends them to the core, where they apply from the next batch,
-and batches in flight keep their descriptors. The core-clock neighbours are
-reset by the same ``rst_n``, so no transfer spans a core reset.
+delivered after it. The core-clock neighbours are reset by the same
+``rst_n``, so no transfer spans a core reset.
+
+An APB reset alone returns the registers to their defaults and sends them to
+the core, and batches in flight keep their descriptors. The core sets a hold
+flag when its copy of the APB reset is high while it holds a configuration.
+While the flag is set, the run buffer keeps ``run_ready`` low at a batch's
+first record, and the records of the batch in progress are still accepted.
+The flag is cleared by a core reset and by a transfer whose written flag is
+set. The core captures no transfer while its copy of the APB reset is high,
+and the request toggle of a transfer launched before the reset is cleared
+within the reset, so only a CONFIG write made after the reset releases the
+hold. When the two resets overlap, the core reset clears the flag with the
+configuration, and no configuration is captured while the core's copy of the
+APB reset is high, so the flag stays clear and the defaults apply without a
+write.
+
+Each reset pin must stay low for four ``pclk`` cycles (40 ns). The limit is
+set by the configuration crossing. When ``rst_n`` or ``presetn`` falls, the
+request toggle on the ``pclk`` side must be cleared and pass the core's
+request synchronizer before the core leaves reset, or the old toggle is
+taken as a new request. The worst-case times are listed below for a pulse of
+exactly 40 ns. A first sampling edge close enough to the pin change to go
+metastable adds no time, because the next edge a period later samples
+cleanly.
+
+================================================================ ==========
+Event                                                            After fall
+================================================================ ==========
+Toggle cleared by the ``pclk`` copy of the reset (3 ``pclk``)    30.0 ns
+Cleared toggle at the output of ``u_request_sync`` (2 ``clk``)   32.5 ns
+Earliest core release, 2 ``clk`` edges after the pin rises       41.25 ns
+Margin                                                           8.75 ns
+================================================================ ==========
+
+A pulse of 31.25 ns would leave no margin. The report crossing needs less,
+because its sender is on ``clk``. A 40 ns pulse is always seen by the other
+domain's copy, and the core's copy of ``presetn`` stays asserted for at
+least 30 ``clk`` cycles, so the hold flag is never missed. The eight-cycle
+``clk`` minimum of the Sort Slice Interface is covered by the 40 ns of the
+``pclk`` minimum.
 
 4.3 Modes
 ---------

@@ -30,6 +30,7 @@ module apb_registers
     output logic        config_valid,
     output logic [9:0]  config_size,
     output logic [2:0]  config_columns,
+    output logic        config_hold,
 
     // Batch reports
     input  logic        report_valid,
@@ -161,7 +162,8 @@ module apb_registers
         .apb_reset_clk   (apb_reset_clk),
         .config_valid    (config_valid),
         .config_size     (config_size),
-        .config_columns  (config_columns)
+        .config_columns  (config_columns),
+        .config_hold     (config_hold)
     );
 
     // ------------------------------------------------------------------

@@ -21,7 +21,8 @@ module config_crossing #(
     input  logic       apb_reset_clk,
     output logic       config_valid,
     output logic [9:0] config_size,
-    output logic [2:0] config_columns
+    output logic [2:0] config_columns,
+    output logic       config_hold
 );
 
     logic       send_reset;
@@ -30,8 +31,10 @@ module config_crossing #(
     logic       pending;
     logic       in_flight;
     logic       launch;
+    logic       written;
     logic [9:0] transfer_size;
     logic [2:0] transfer_columns;
+    logic       transfer_written;
 
     logic       receive_reset;
     logic       request_sync;
@@ -59,11 +62,21 @@ module config_crossing #(
         end
     end
 
+    // Marks a register value that software wrote after the APB reset.
+    // A core reset leaves it alone.
+    always_ff @(posedge pclk) begin
+        if (apb_reset)
+            written <= 1'b0;
+        else if (source_write)
+            written <= 1'b1;
+    end
+
     // Transfer register, stable until the acknowledge returns
     always_ff @(posedge pclk) begin
         if (launch) begin
             transfer_size    <= source_size;
             transfer_columns <= source_columns;
+            transfer_written <= written;
         end
     end
 
@@ -111,6 +124,19 @@ module config_crossing #(
             config_size    <= transfer_size;
             config_columns <= transfer_columns;
         end
+    end
+
+    // Hold after an APB reset alone. Capture is blocked while
+    // apb_reset_clk is high, and a toggle from before the APB reset is
+    // cleared within it, so only a CONFIG write made after the reset can
+    // release the hold.
+    always_ff @(posedge clk) begin
+        if (core_reset)
+            config_hold <= 1'b0;
+        else if (apb_reset_clk && config_valid)
+            config_hold <= 1'b1;
+        else if (capture && transfer_written)
+            config_hold <= 1'b0;
     end
 
 endmodule

@@ -11,7 +11,10 @@ module gather_scheduler
 
     // Drain side of the index buffer
     input  logic              drain_valid,
+    // The batch number is not used here
+    /* verilator lint_off UNUSEDSIGNAL */
     input  batch_descriptor_t drain_descriptor,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic              drain_read,
     output logic [6:0]        drain_address,
     input  logic [63:0]       drain_data,

@@ -11,7 +11,10 @@ module payload_loader
 
     // Batch being loaded
     input  logic              descriptor_valid,
+    // The batch number is not used here
+    /* verilator lint_off UNUSEDSIGNAL */
     input  batch_descriptor_t descriptor,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic              descriptor_pop,
 
     // Payload port

@@ -15,6 +15,7 @@ module run_buffer
     input  logic                         config_valid,
     input  logic [9:0]                   config_size,
     input  logic [2:0]                   config_columns,
+    input  logic                         config_hold,
 
     // Run stream
     input  logic                         run_valid,
@@ -65,8 +66,10 @@ module run_buffer
     assign transfer = run_valid & run_ready;
 
     // A first record needs a free half and room for its descriptor, with
-    // no descriptor push still on its way.
-    assign first_ok = !half_claimed[claim_half]
+    // no descriptor push still on its way. After an APB reset alone it
+    // also waits for a configuration that software has written again.
+    assign first_ok = !config_hold
+                    & !half_claimed[claim_half]
                     & load_descriptor_ready
                     & !load_descriptor_valid
                     & !(capture_valid & capture_first);

@@ -25,12 +25,14 @@ module sort_slice #(
     output logic         suffix_req_valid,
     input  logic         suffix_req_ready,
     output logic [15:0]  suffix_req_row,
+    output logic [15:0]  suffix_req_batch,
 
     // Key-suffix response
     input  logic         suffix_rsp_valid,
     output logic         suffix_rsp_ready,
     input  logic [63:0]  suffix_rsp_data,
     input  logic [15:0]  suffix_rsp_row,
+    input  logic [15:0]  suffix_rsp_batch,
 
     // Gathered output
     output logic         gather_valid,
@@ -108,6 +110,7 @@ module sort_slice #(
     logic                        config_valid;
     logic [9:0]                  config_size;
     logic [2:0]                  config_columns;
+    logic                        config_hold;
 
     // Descriptor queue
     logic                        load_descriptor_valid;
@@ -170,6 +173,7 @@ module sort_slice #(
         .config_valid          (config_valid),
         .config_size           (config_size),
         .config_columns        (config_columns),
+        .config_hold           (config_hold),
         .run_valid             (run_valid),
         .run_ready             (run_ready),
         .run_data              (run_data),
@@ -223,10 +227,12 @@ module sort_slice #(
         .suffix_req_valid   (suffix_req_valid),
         .suffix_req_ready   (suffix_req_ready),
         .suffix_req_row     (suffix_req_row),
+        .suffix_req_batch   (suffix_req_batch),
         .suffix_rsp_valid   (suffix_rsp_valid),
         .suffix_rsp_ready   (suffix_rsp_ready),
         .suffix_rsp_data    (suffix_rsp_data),
         .suffix_rsp_row     (suffix_rsp_row),
+        .suffix_rsp_batch   (suffix_rsp_batch),
         .fill_available     (fill_available),
         .fill_write         (fill_write),
         .fill_address       (fill_address),
@@ -311,6 +317,7 @@ module sort_slice #(
         .config_valid       (config_valid),
         .config_size        (config_size),
         .config_columns     (config_columns),
+        .config_hold        (config_hold),
         .report_valid       (report_valid),
         .report_batch       (report_batch),
         .report_long_groups (report_long_groups),

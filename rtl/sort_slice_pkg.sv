@@ -6,8 +6,6 @@ package sort_slice_pkg;
 
     localparam int MAX_ROWS      = 512;
     localparam int MAX_COLUMNS   = 4;
-    localparam int PREFIX_BITS   = 48;
-    localparam int ROW_BITS      = 16;
 
     // Configuration bound to one batch
     typedef struct packed {

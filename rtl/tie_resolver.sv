@@ -22,10 +22,12 @@ module tie_resolver
     output logic              suffix_req_valid,
     input  logic              suffix_req_ready,
     output logic [15:0]       suffix_req_row,
+    output logic [15:0]       suffix_req_batch,
     input  logic              suffix_rsp_valid,
     output logic              suffix_rsp_ready,
     input  logic [63:0]       suffix_rsp_data,
     input  logic [15:0]       suffix_rsp_row,
+    input  logic [15:0]       suffix_rsp_batch,
 
     // Index buffer fill
     input  logic              fill_available,
@@ -320,9 +322,13 @@ module tie_resolver
         end
     end
 
+    // The stream stops at the batch's last record until the batch is
+    // closed, so the held descriptor belongs to the group being resolved.
     always_ff @(posedge clk) begin
-        if (request_load)
-            suffix_req_row <= member_row[request_index[2:0]];
+        if (request_load) begin
+            suffix_req_row   <= member_row[request_index[2:0]];
+            suffix_req_batch <= batch_descriptor.number;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -332,6 +338,8 @@ module tie_resolver
     logic        response_valid;
     logic [63:0] response_suffix;
     logic [15:0] response_row;
+    logic [15:0] response_batch;
+    logic        batch_match;
     logic [7:0]  answered;
     logic [7:0]  member_match;
     logic [7:0]  match_pick;
@@ -353,10 +361,13 @@ module tie_resolver
     always_ff @(posedge clk) begin
         response_suffix <= suffix_rsp_data;
         response_row    <= suffix_rsp_row;
+        response_batch  <= suffix_rsp_batch;
     end
 
+    assign batch_match = response_batch == batch_descriptor.number;
+
     // A response answers the earliest member with its row that was
-    // requested and is still open.
+    // requested and is still open, and only in the group's own batch.
     always_comb begin
         logic taken;
         taken = 1'b0;
@@ -364,6 +375,7 @@ module tie_resolver
             member_match[member] = state == STATE_REQUEST
                                  & 4'(member) < sent_count
                                  & !answered[member]
+                                 & batch_match
                                  & member_row[member] == response_row;
             match_pick[member]   = member_match[member] & !taken;
             taken                = taken | member_match[member];

@@ -5,10 +5,14 @@
 include = "signoff/sort_slice.limits.toml"
 design  = "design.json"
 
+# Build folder, for a run on another flow folder: -D build=FOLDER
+[vars]
+build = "build/sort_slice"
+
 [files]
-synth = "build/sort_slice/synth.v"
-odb   = "build/sort_slice/final.odb"
-gds   = "build/sort_slice/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -33,6 +37,73 @@ sdc  = ["constraints/sort_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sort_slice_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_to_apb.stage1"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously at the pin and released through two stages in each domain (Sort Slice Interface, section 4.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_to_core.stage1"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously at the pin and released through two stages in each domain (Sort Slice Interface, section 4.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_apb_registers.u_config_crossing.request_toggle",
+    "u_apb_registers.u_config_crossing.acknowledge_toggle",
+    "u_apb_registers.u_report_crossing.request_toggle",
+    "u_apb_registers.u_report_crossing.acknowledge_toggle",
+]
+reason = "toggle handshakes of the configuration and report crossings, each bit through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_apb_registers.u_config_crossing.transfer_size",
+    "u_apb_registers.u_config_crossing.transfer_columns",
+]
+to     = [
+    "u_apb_registers.u_config_crossing.config_size",
+    "u_apb_registers.u_config_crossing.config_columns",
+]
+reason = "configuration held stable from the request toggle until the acknowledge returns, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.u_report_crossing.transfer"]
+to     = ["u_apb_registers.u_report_crossing.report_held"]
+reason = "report held stable from the request toggle until the acknowledge returns, captured on the synchronized request"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "paddr[0]", "paddr[1]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]",
+    "pwdata[14]", "pwdata[15]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]",
+    "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]",
+    "pwdata[29]", "pwdata[30]", "pwdata[31]",
+]
+reason = "word addresses ignore paddr[1:0], and CONFIG has no fields in these write-data bits (Sort Slice Interface, section 5)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]",
+]
+reason = "no register has fields in the top read-data bits, which read as zero (Sort Slice Interface, section 5)"
 
 # ------------------------------------------------------------------
 # Scan

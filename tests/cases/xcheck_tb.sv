@@ -40,10 +40,12 @@ module xcheck_tb;
     logic         suffix_req_valid;
     logic         suffix_req_ready = 1'b1;
     logic [15:0]  suffix_req_row;
+    logic [15:0]  suffix_req_batch;
     logic         suffix_rsp_valid = 1'b0;
     logic         suffix_rsp_ready;
     logic [63:0]  suffix_rsp_data  = '0;
     logic [15:0]  suffix_rsp_row   = '0;
+    logic [15:0]  suffix_rsp_batch = '0;
     logic         gather_valid;
     logic         gather_ready     = 1'b1;
     logic [255:0] gather_data;
@@ -183,6 +185,7 @@ module xcheck_tb;
         #0.1;
         suffix_rsp_valid = suffix_req_valid === 1'b1 && suffix_req_ready;
         suffix_rsp_row   = suffix_req_row;
+        suffix_rsp_batch = suffix_req_batch;
         suffix_rsp_data  = 64'(suffix_req_row);
     end
 
