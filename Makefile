@@ -30,6 +30,30 @@ xcheck:
 xcheck-fails:
 	! scripts/xcheck.sh --fault tests/cases/xcheck_fault.patch --out $(BUILD)/xcheck_fault
 
+.PHONY: scan-shift scan-shift-fails
+
+SCAN_NETLIST ?= $(BUILD)/$(DESIGN)/final.v
+SCAN_CHAINS  ?= $(dir $(SCAN_NETLIST))reports/scan_chains.rpt
+
+# Every scan chain shifts its own pattern from scan_in to scan_out (Icarus, four states)
+scan-shift:
+	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(BUILD)/scan_shift
+
+# The shift check must fail on each broken copy of the netlist, and on
+# the chain named in the case's line '# Fails: chain N' alone
+scan-shift-fails:
+	@for case in tests/cases/scan_*.py; do \
+		name=$$(basename $$case .py); copy=$(BUILD)/scan_shift_cases/$$name; mkdir -p $$copy; \
+		$$case $(SCAN_NETLIST) $(basename $(SCAN_CHAINS)).order $$copy/netlist.v || exit 1; \
+		if scripts/scan_shift.sh --netlist $$copy/netlist.v --chains $(SCAN_CHAINS) --out $$copy/run > $$copy/run.log 2>&1; then \
+			echo "$$case: the shift check passed a broken netlist"; exit 1; \
+		fi; \
+		chain=$$(sed -n 's/^# Fails: *//p' $$case); \
+		grep "^FAIL " $$copy/run.log | sed "s|^|$$case: |"; \
+		grep -q "^FAIL $$chain:" $$copy/run.log || { echo "$$case: the check failed, but not on $$chain"; tail -5 $$copy/run.log; exit 1; }; \
+		! grep "^FAIL " $$copy/run.log | grep -v "^FAIL $$chain:" > /dev/null || { echo "$$case: other chains failed too"; exit 1; }; \
+	done
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
