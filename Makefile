@@ -8,7 +8,7 @@ CONFIG  := signoff/$(DESIGN).toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all test ci ci-flow signoff early lock xcheck xcheck-fails
+.PHONY: all test ci ci-flow signoff slvt-final slvt-fails early lock xcheck xcheck-fails
 
 all: test
 
@@ -17,7 +17,7 @@ all: test
 # ------------------------------------------------------------------
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/test
 
 lock:
 	signoff lock
@@ -71,11 +71,35 @@ early: $(BUILD)/$(DESIGN)/3_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# The flow to GDS, the whole sign-off run, then the project's own checks
+# for what sign-off does not measure. Every step runs even after an
+# earlier one fails, and the target fails if any did.
+own_checks := xcheck xcheck-fails scan-shift scan-shift-fails slvt-final slvt-fails \
+	check-floorplan check-floorplan-fails rc-check rc-check-fails \
+	slack-check slack-check-fails margin-check margin-check-fails \
+	clock-check clock-check-fails
+
+signoff: final
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(own_checks); do \
+		echo "own check: $$check"; \
+		$(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 \
+			&& echo "PASS $$check" || { echo "FAIL $$check, see $(BUILD)/signoff/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# SLVT share of the routed block
+slvt-final: final
+	SLVT_INPUT=$(BUILD)/$(DESIGN)/final.odb openroad -no_init -exit scripts/slvt_share.tcl
+
+# The share check must fail on a netlist over the cap
+slvt-fails:
+	! SLVT_INPUT=tests/cases/slvt_heavy.v openroad -no_init -exit scripts/slvt_share.tcl
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # ------------------------------------------------------------------
 # Pictures for the run records

@@ -67,6 +67,7 @@
       "+test=stalls",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=reset_width",
       "+test=config",
       "+test=hazards",
       "+test=latency",

@@ -454,9 +454,50 @@ it gives the flip-flops and clock buffers.
 --------------
 
 The self-checking top-level testbench is written from the Sort Slice
-Interface by an author who did not write the RTL. It has ten runs, named by
-their ``+test=`` argument, and the design review table gives the run that
-covers each finding.
+Interface by an author who did not write the RTL. It has eleven runs, named
+by their ``+test=`` argument, and the design review table gives the run that
+covers each finding. The runs and their cases are listed below.
+
+============= ===============================================================
+Run           Cases
+============= ===============================================================
+workload      Ten full batches of random keys without ties, with sources
+              always valid and the sink always ready, which give
+              ``batch_cycles``
+ties          Long groups, groups of two to eight with equal and close
+              suffixes, and two batches in flight whose tie groups lie on the
+              same rows with inverted suffixes, so that an answer from the
+              other batch reverses a group. Responses naming the other batch,
+              or the own number with one bit flipped, are counted in
+              UNMATCHED
+sizes         Sizes 1 to 512 across beat boundaries, unequal runs and
+              all-equal batches back to back
+stalls        Random stalls on every stream, and no fourth batch started
+              while the payload is held back
+core_reset    Core reset with requests open, a column half loaded and a batch
+              half sent, with CONFIG writes during the reset
+apb_reset     APB reset in the middle of a batch of a non-default size. The
+              batch finishes, and the next first record waits until CONFIG
+              is written again, once with the reset values. A core reset
+              after an APB reset, and power-up, need no CONFIG write
+reset_width   Each reset pin low for exactly the minimum width, falling 50 ps
+              after and 50 ps before a ``pclk`` edge, after an even number of
+              configuration transfers, and ``presetn`` in test mode
+config        Sizes and column counts changing on consecutive batches, and
+              one CONFIG write changing both fields while a batch starts
+hazards       The three full-size cases of section 11.2
+latency       First gathered beat after a column's last payload beat
+errors        Access errors, row and framing errors, unmatched responses and
+              the saturation of FRAMING_ERRORS
+============= ===============================================================
+
+Every run checks that each low pulse the testbench drives on ``rst_n`` and
+``presetn`` lasts at least eight ``clk`` and four ``pclk`` cycles. A batch
+that starts while a CONFIG write is in flight can take either pair, so its
+first records are sent as a whole batch of the smaller size, and a report
+for that batch shows that the smaller pair was bound. Any other outcome,
+including a batch with one old and one new field, fails on the gathered
+output.
 
 11.2 Models
 -----------

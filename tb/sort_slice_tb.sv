@@ -70,10 +70,12 @@ module sort_slice_tb;
     logic         suffix_req_valid;
     logic         suffix_req_ready;
     logic [15:0]  suffix_req_row;
+    logic [15:0]  suffix_req_batch;
     logic         suffix_rsp_valid;
     logic         suffix_rsp_ready;
     logic [63:0]  suffix_rsp_data;
     logic [15:0]  suffix_rsp_row;
+    logic [15:0]  suffix_rsp_batch;
     logic         gather_valid;
     logic         gather_ready;
     logic [255:0] gather_data;
@@ -109,10 +111,12 @@ module sort_slice_tb;
         .suffix_req_valid (suffix_req_valid),
         .suffix_req_ready (suffix_req_ready),
         .suffix_req_row   (suffix_req_row),
+        .suffix_req_batch (suffix_req_batch),
         .suffix_rsp_valid (suffix_rsp_valid),
         .suffix_rsp_ready (suffix_rsp_ready),
         .suffix_rsp_data  (suffix_rsp_data),
         .suffix_rsp_row   (suffix_rsp_row),
+        .suffix_rsp_batch (suffix_rsp_batch),
         .gather_valid     (gather_valid),
         .gather_ready     (gather_ready),
         .gather_data      (gather_data),
@@ -235,6 +239,12 @@ module sort_slice_tb;
     int     config_columns;
     int     config_write_count;
 
+    // Set when presetn falls while the core holds a configuration, cleared
+    // by a CONFIG write after it or by a core reset
+    bit     apb_hold;
+    longint apb_hold_cycle;
+    bit     core_configured;
+
     // Ingest
     batch   ingest_queue[$];
     batch   ingest_batch;
@@ -242,6 +252,7 @@ module sort_slice_tb;
     int     ingest_index;
     bit     ingest_offering;
     bit     ingest_hold;
+    bit     ingest_force;
     int     run_gate;
     int     run_stall;
     int     records_accepted;
@@ -261,23 +272,29 @@ module sort_slice_tb;
     int     column_loads;
     longint last_column_load_cycle;
 
-    // Column buffer
+    // Column buffer, with one suffix table per batch number
+    batch   suffix_table[int];
     batch   request_queue[$];
     int     request_position;
     int     pending_row[$];
+    int     pending_batch[$];
     bit [63:0] pending_suffix[$];
     longint pending_ready[$];
     longint pending_key[$];
     int     inject_row[$];
+    int     inject_batch[$];
     bit [63:0] inject_suffix[$];
     bit     rsp_offering;
     bit     rsp_injected;
     int     rsp_row;
+    int     rsp_batch;
     bit [63:0] rsp_suffix;
     longint rsp_key;
     longint open_key;
+    int     open_batch;
     int     open_answered;
     int     last_answered_row;
+    int     last_answered_batch;
     bit [63:0] last_answered_suffix;
     int     request_stall;
     int     response_percent;
@@ -285,6 +302,8 @@ module sort_slice_tb;
     int     response_delay_max;
     bit     request_waiting;
     logic [15:0] held_request_row;
+    logic [15:0] held_request_batch;
+    int     later_batch_requests;
 
     // Egress
     batch   egress_queue[$];
@@ -342,13 +361,16 @@ module sort_slice_tb;
         load_beats_total = 0;
         load_ordinal     = 0;
 
+        suffix_table.delete();
         request_queue.delete();
         request_position = 0;
         pending_row.delete();
+        pending_batch.delete();
         pending_suffix.delete();
         pending_ready.delete();
         pending_key.delete();
         inject_row.delete();
+        inject_batch.delete();
         inject_suffix.delete();
         rsp_offering     = 1'b0;
         rsp_injected     = 1'b0;
@@ -367,9 +389,12 @@ module sort_slice_tb;
         report_table.delete();
         report_trust = 1'b0;
 
-        // The APB side sends its whole configuration again after the reset.
-        core_size    = apb_size;
-        core_columns = apb_columns;
+        // The APB side sends its whole configuration again after the reset,
+        // and the core needs no CONFIG write for it.
+        core_size       = apb_size;
+        core_columns    = apb_columns;
+        apb_hold        = 1'b0;
+        core_configured = 1'b0;
     endfunction
 
     function automatic void check_core_quiet(string when);
@@ -398,12 +423,14 @@ module sort_slice_tb;
     // ------------------------------------------------------------------
 
     function automatic void start_batch(batch item);
-        item.number  = started_count % 65536;
-        item.ordinal = started_count;
+        item.number      = started_count % 65536;
+        item.ordinal     = started_count;
+        item.first_cycle = cycle;
         started_count++;
         framing_total += item.run_framing + item.load_framing();
         item.framing_report = (framing_total > FRAMING_MAX) ? FRAMING_MAX : framing_total;
         egress_queue.push_back(item);
+        suffix_table[item.number] = item;
         if (item.request_rows.size() > 0)
             request_queue.push_back(item);
 
@@ -418,8 +445,10 @@ module sort_slice_tb;
         if (ingest_offering)
             return;
 
+        // A forced batch is offered whatever the core is thought to hold.
         if (!ingest_active && ingest_queue.size() > 0 && !ingest_hold) begin
-            if (ingest_queue[0].size == core_size && ingest_queue[0].columns == core_columns) begin
+            if (ingest_force || (ingest_queue[0].size == core_size && ingest_queue[0].columns == core_columns
+                                 && !apb_hold)) begin
                 ingest_batch  = ingest_queue.pop_front();
                 ingest_active = 1'b1;
                 ingest_index  = 0;
@@ -444,8 +473,13 @@ module sort_slice_tb;
     function automatic void sample_run();
         if (!(run_valid && run_ready))
             return;
-        if (ingest_index == 0)
+        if (ingest_index == 0) begin
+            if (apb_hold && cycle >= apb_hold_cycle)
+                fail($sformatf("first record of batch %0d accepted after an APB reset, before a CONFIG write",
+                               started_count % 65536));
             start_batch(ingest_batch);
+        end
+        core_configured = 1'b1;
         ingest_index++;
         records_accepted++;
         ingest_offering = 1'b0;
@@ -506,7 +540,7 @@ module sort_slice_tb;
     // Column buffer (suffix requests and responses)
     // ------------------------------------------------------------------
 
-    function automatic void accept_request(int requested);
+    function automatic void accept_request(int requested, int requested_batch);
         batch   item;
         int     expected;
         longint key;
@@ -519,8 +553,10 @@ module sort_slice_tb;
 
         // An unexpected request is still answered, so the run goes on to show more.
         if (request_queue.size() == 0) begin
-            fail($sformatf("suffix request for row %0d with no tie group expected", requested));
+            fail($sformatf("suffix request for row %0d of batch %0d with no tie group expected", requested,
+                           requested_batch));
             pending_row.push_back(requested);
+            pending_batch.push_back(requested_batch);
             pending_suffix.push_back(64'h0);
             pending_ready.push_back(cycle);
             pending_key.push_back(-2);
@@ -533,6 +569,11 @@ module sort_slice_tb;
         if (requested != expected)
             fail($sformatf("batch %0d suffix request %0d for row %0d, expected row %0d",
                            item.number, request_position, requested, expected));
+        if (requested_batch != item.number)
+            fail($sformatf("batch %0d suffix request %0d for row %0d names batch %0d",
+                           item.number, request_position, requested, requested_batch));
+        if (started_count > item.ordinal + 1)
+            later_batch_requests++;
 
         foreach (pending_key[i])
             if (pending_key[i] != key) begin
@@ -546,14 +587,26 @@ module sort_slice_tb;
 
         if (key != open_key) begin
             open_key      = key;
+            open_batch    = item.number;
             open_answered = 0;
         end
 
+        // The answer comes from the table of the batch that the request names.
         pending_row.push_back(requested);
-        pending_suffix.push_back(item.suffix_of(requested));
+        pending_batch.push_back(requested_batch);
+        if (suffix_table.exists(requested_batch))
+            pending_suffix.push_back(suffix_table[requested_batch].suffix_of(requested));
+        else
+            pending_suffix.push_back(64'h0);
         pending_ready.push_back(cycle + longint'(rng.range(response_delay_min, response_delay_max)));
         pending_key.push_back(key);
         request_position++;
+    endfunction
+
+    function automatic void inject_response(int row, int number, bit [63:0] suffix);
+        inject_row.push_back(row);
+        inject_batch.push_back(number);
+        inject_suffix.push_back(suffix);
     endfunction
 
     function automatic void drive_column_buffer();
@@ -563,6 +616,7 @@ module sort_slice_tb;
         if (!rsp_offering) begin
             if (inject_row.size() > 0) begin
                 rsp_row      = inject_row.pop_front();
+                rsp_batch    = inject_batch.pop_front();
                 rsp_suffix   = inject_suffix.pop_front();
                 rsp_key      = -1;
                 rsp_injected = 1'b1;
@@ -576,11 +630,13 @@ module sort_slice_tb;
                     int pick;
                     pick         = choices[rng.below(choices.size())];
                     rsp_row      = pending_row[pick];
+                    rsp_batch    = pending_batch[pick];
                     rsp_suffix   = pending_suffix[pick];
                     rsp_key      = pending_key[pick];
                     rsp_injected = 1'b0;
                     rsp_offering = 1'b1;
                     pending_row.delete(pick);
+                    pending_batch.delete(pick);
                     pending_suffix.delete(pick);
                     pending_ready.delete(pick);
                     pending_key.delete(pick);
@@ -591,23 +647,27 @@ module sort_slice_tb;
         if (rsp_offering) begin
             suffix_rsp_valid = 1'b1;
             suffix_rsp_row   = 16'(rsp_row);
+            suffix_rsp_batch = 16'(rsp_batch);
             suffix_rsp_data  = rsp_suffix;
         end else begin
             noise            = rng.next();
             suffix_rsp_valid = 1'b0;
             suffix_rsp_row   = noise[15:0];
+            suffix_rsp_batch = noise[31:16];
             suffix_rsp_data  = noise;
         end
     endfunction
 
     function automatic void sample_column_buffer();
-        if (request_waiting && (!suffix_req_valid || suffix_req_row != held_request_row))
+        if (request_waiting && (!suffix_req_valid || suffix_req_row != held_request_row
+                                || suffix_req_batch != held_request_batch))
             fail("suffix request withdrawn or changed before its transfer");
-        request_waiting  = suffix_req_valid && !suffix_req_ready;
-        held_request_row = suffix_req_row;
+        request_waiting    = suffix_req_valid && !suffix_req_ready;
+        held_request_row   = suffix_req_row;
+        held_request_batch = suffix_req_batch;
 
         if (suffix_req_valid && suffix_req_ready)
-            accept_request(int'(suffix_req_row));
+            accept_request(int'(suffix_req_row), int'(suffix_req_batch));
 
         if (suffix_rsp_valid && suffix_rsp_ready) begin
             if (rsp_injected) begin
@@ -617,6 +677,7 @@ module sort_slice_tb;
                 if (rsp_key == open_key) begin
                     open_answered++;
                     last_answered_row    = rsp_row;
+                    last_answered_batch  = rsp_batch;
                     last_answered_suffix = rsp_suffix;
                 end
             end
@@ -793,7 +854,7 @@ module sort_slice_tb;
         end else begin
             apb_was_high = 1'b1;
             apb_high_edges++;
-            if (apb_high_edges <= 2 && pready)
+            if (apb_high_edges <= 2 && pready && !test_mode)
                 fail("pready high within two pclk cycles of presetn rising");
         end
     end
@@ -906,6 +967,8 @@ module sort_slice_tb;
         apb_size    = size;
         apb_columns = columns;
         config_write_count++;
+        if (presetn)
+            apb_hold = 1'b0;
     endtask
 
     task automatic expect_config(int size, int columns);
@@ -923,8 +986,11 @@ module sort_slice_tb;
         bit [31:0] status;
         for (int poll = 0; poll < 100; poll++) begin
             read_status(status);
-            if (!status[0])
+            if (!status[0]) begin
+                if (rst_n && !models_in_reset)
+                    core_configured = 1'b1;
                 return;
+            end
         end
         fail("CONFIG_BUSY still high after 100 reads");
     endtask
@@ -1020,6 +1086,46 @@ module sort_slice_tb;
     // ------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------
+
+    // Both pins start low at time 0.
+    realtime core_reset_fall;
+    realtime apb_reset_fall;
+
+    function automatic real minimum_reset_ns();
+        return (8.0 * clk_period > 4.0 * pclk_period) ? 8.0 * clk_period : 4.0 * pclk_period;
+    endfunction
+
+    function automatic void check_reset_width(string pin, realtime fall);
+        real width;
+        width = ($realtime - fall) / 1ns;
+        if (width < minimum_reset_ns() - 0.001)
+            fail($sformatf("%s held low for %.3f ns, below eight clk and four pclk cycles (%.3f ns)", pin, width,
+                           minimum_reset_ns()));
+    endfunction
+
+    always @(negedge rst_n)
+        core_reset_fall = $realtime;
+
+    always @(posedge rst_n)
+        check_reset_width("rst_n", core_reset_fall);
+
+    // The core holds the next batch once it sees an APB reset, which takes
+    // a few clk cycles through its synchronizer, so a first record accepted
+    // just after the fall is still legal.
+    always @(negedge presetn) begin
+        apb_reset_fall = $realtime;
+        if (rst_n && core_configured) begin
+            apb_hold       = 1'b1;
+            apb_hold_cycle = cycle + 6;
+        end
+        apb_size     = DEFAULT_SIZE;
+        apb_columns  = DEFAULT_COLUMNS;
+        core_size    = DEFAULT_SIZE;
+        core_columns = DEFAULT_COLUMNS;
+    end
+
+    always @(posedge presetn)
+        check_reset_width("presetn", apb_reset_fall);
 
     // Pins change away from the sample points: assertion at a random point
     // of the cycle, release just after a rising edge.
@@ -1192,6 +1298,76 @@ module sort_slice_tb;
 
         if (total_requests == 0 || total_reports == 0)
             fail("ties run issued no suffix request or read no report");
+
+        batch_suffixes();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Suffixes of two batches in flight
+    // ------------------------------------------------------------------
+
+    // An open request whose answer has not been offered yet
+    function automatic int open_request(int number, int least_group);
+        foreach (pending_row[i])
+            if (pending_batch[i] == number && pending_key[i] % 4096 >= least_group)
+                return i;
+        return -1;
+    endfunction
+
+    // Responses for an open row that name another batch: the other batch in
+    // flight, then the group's own number with each bit flipped in turn.
+    // Each carries a suffix that would move the row, and each is dropped.
+    task automatic foreign_responses(batch item, batch other, int least_group);
+        int        pick;
+        int        row;
+        bit [63:0] wrong;
+
+        `WAIT_UNTIL(other.number >= 0 && open_batch == item.number && open_request(item.number, least_group) >= 0,
+                    20000, $sformatf("an open suffix request of batch %0d", item.number))
+        pick = open_request(item.number, least_group);
+        if (pick < 0)
+            return;
+        row   = pending_row[pick];
+        wrong = item.order_moves(row, 64'h0, fan_in) ? 64'h0 : ~64'h0;
+        if (!item.order_moves(row, wrong, fan_in))
+            fail($sformatf("setup: no suffix moves row %0d of batch %0d", row, item.number));
+
+        inject_response(row, other.number, wrong);
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            inject_response(row, item.number ^ (1 << bit_index), wrong);
+        item.unmatched += 17;
+        `WAIT_UNTIL(inject_row.size() == 0 && !rsp_injected, 1000, "the responses naming another batch")
+    endtask
+
+    // Two batches with tie groups on the same rows and inverted suffixes, so
+    // an answer from the other batch's table reverses a group. Slow answers
+    // keep the first batch's groups open while the second one arrives, and
+    // its last record is held back until the first batch has reported.
+    task automatic batch_suffixes();
+        batch first;
+        batch second;
+        set_stalls(0, 0, 0, 0, 100, 30, 60);
+        report_watch = 1'b0;
+        first  = random_batch(64, 2, 3, 1'b0, 80, 0, 0);
+        second = first.twin(rng, fan_in);
+        later_batch_requests = 0;
+        run_gate = records_accepted + 2 * 64 - 1;
+        send(first);
+        send(second);
+
+        foreign_responses(first, second, 0);
+        `WAIT_UNTIL(first.number >= 0 && outputs_started > first.ordinal, 20000, "the first batch's output")
+        expect_report(first);
+        run_gate = -1;
+
+        // The second batch's first group follows the first batch's report.
+        foreign_responses(second, first, 1);
+        wait_drained(20000);
+        expect_report(second);
+
+        if (later_batch_requests == 0)
+            fail("setup: no suffix request was issued while a later batch was in flight");
+        $display("SUFFIX %0d requests with a later batch in flight", later_batch_requests);
     endtask
 
     // ------------------------------------------------------------------
@@ -1282,11 +1458,13 @@ module sort_slice_tb;
         batch      first_after;
         batch      next_after;
         int        stale_row;
+        int        stale_batch;
 
         `WAIT_UNTIL((pending_row.size() > 0 || (rsp_offering && !rsp_injected))
                     && load_beats_total == load_gate && records_accepted == run_gate,
                     40000, "open suffix requests with the payload and runs paused")
-        stale_row = pending_row.size() > 0 ? pending_row[0] : rsp_row;
+        stale_row   = pending_row.size() > 0 ? pending_row[0] : rsp_row;
+        stale_batch = pending_row.size() > 0 ? pending_batch[0] : rsp_batch;
         assert_core_reset();
 
         // CONFIG_BUSY stays high and writes are taken during the reset.
@@ -1309,8 +1487,7 @@ module sort_slice_tb;
         // release, and a response left over from before the reset is dropped.
         first_after = random_batch(size, columns, rng.range(1, fan_in), 1'b0, 30, 2, 20);
         first_after.unmatched = 1;
-        inject_row.push_back(stale_row);
-        inject_suffix.push_back(rng.next());
+        inject_response(stale_row, stale_batch, rng.next());
         send(first_after);
         repeat (10)
             @(pclk_sample);
@@ -1367,30 +1544,40 @@ module sort_slice_tb;
     // Run apb_reset (DR-3)
     // ------------------------------------------------------------------
 
-    // Pulses presetn alone while batches flow with a non-default
-    // configuration. A batch starts and reports during the reset, and no
-    // later batch starts until the defaults are held, so the report read
-    // after the reset must be that batch's.
-    task automatic apb_reset_in_traffic(int size, int columns);
+    // Holds the run stream in the middle of a batch and pulses presetn
+    // alone. The batch finishes and reports inside the reset, and the next
+    // batch is offered at once but must wait at its first record until
+    // software writes CONFIG again, here with next_size and next_columns.
+    task automatic apb_reset_in_batch(int size, int columns, int next_size, int next_columns);
         bit [31:0] read_data;
         bit        error;
         int        waits;
-        batch      during;
+        batch      current;
+        batch      next;
         bit        valid;
         int        number;
         bit        checked;
 
+        current  = random_batch(size, columns, rng.range(1, fan_in), 1'b0, 15, 0, 0);
+        next     = random_batch(next_size, next_columns, rng.range(1, fan_in), 1'b0, 15, 0, 0);
+        `WAIT_UNTIL(ingest_queue.size() == 0 && !ingest_active, 20000, "the batches sent before")
+        run_gate = records_accepted + rng.range(1, size - 1);
+        send(current);
+        `WAIT_UNTIL(current.number >= 0 && records_accepted == run_gate, 20000, "the middle of the batch")
+
         report_watch = 1'b0;
         wait (!apb_owned);
         assert_apb_reset();
-
-        during = random_batch(size, columns, rng.range(1, fan_in), 1'b0, 10, 0, 0);
-        send(during);
-        `WAIT_UNTIL(during.number >= 0, 20000, "a batch start during the APB reset")
-        ingest_hold = 1'b1;
-        `WAIT_UNTIL(outputs_started > during.ordinal, 30000, "the output of the batch started in the APB reset")
-        repeat (4)
-            @(pclk_sample);
+        wait_cycles(8);
+        ingest_force = 1'b1;
+        send(next);
+        run_gate = -1;
+        `WAIT_UNTIL(outputs_started > current.ordinal, 30000, "the output of the batch in progress")
+        if (!presetn)
+            repeat (4)
+                @(pclk_sample);
+        else
+            fail("setup: the batch in progress left after the APB reset");
         release_apb_reset();
 
         // A transfer in the first cycle after the release waits, then completes.
@@ -1399,8 +1586,6 @@ module sort_slice_tb;
             fail("APB transfer in the first cycle after presetn rose had no wait state");
         if (error || read_data != config_word(DEFAULT_SIZE, DEFAULT_COLUMNS))
             fail($sformatf("CONFIG after the APB reset reads 0x%08h (pslverr %b)", read_data, error));
-        apb_size    = DEFAULT_SIZE;
-        apb_columns = DEFAULT_COLUMNS;
         wait_config_idle();
 
         // The report made during the reset is delivered after it.
@@ -1409,34 +1594,53 @@ module sort_slice_tb;
             read_report(valid, number, checked);
         if (!checked)
             fail("no report delivered after the APB reset");
-        else if (number != during.number)
-            fail($sformatf("report after the APB reset is of batch %0d, expected batch %0d", number, during.number));
+        else if (number != current.number)
+            fail($sformatf("report after the APB reset is of batch %0d, expected batch %0d", number,
+                           current.number));
 
-        core_size    = DEFAULT_SIZE;
-        core_columns = DEFAULT_COLUMNS;
-        ingest_hold  = 1'b0;
+        // The defaults have arrived, and the next batch still waits.
+        for (int wait_cycle = 0; wait_cycle < 300; wait_cycle++) begin
+            @(clk_sample);
+            if (run_ready && ingest_offering && ingest_index == 0)
+                fail("run_ready high at a batch's first record after an APB reset, before a CONFIG write");
+        end
+        if (next.number >= 0 || !ingest_offering)
+            fail("setup: the next batch's first record was not waiting");
+
+        write_config(next_size, next_columns);
+        wait_config_idle();
+        core_size    = next_size;
+        core_columns = next_columns;
+        ingest_force = 1'b0;
+        `WAIT_UNTIL(next.number >= 0, 1000, "the next batch to start after the CONFIG write")
         report_watch = 1'b1;
     endtask
 
     task automatic test_apb_reset();
-        batch second;
+        batch item;
+        int   writes;
         set_stalls(10, 10, 10, 10, 70, 0, 10);
         report_watch = 1'b1;
 
+        // Power-up needs no CONFIG write.
+        item = random_batch(DEFAULT_SIZE, DEFAULT_COLUMNS, fan_in, 1'b0, 10, 0, 0);
+        send(item);
+        `WAIT_UNTIL(item.number >= 0, 2000, "the first batch after power-up, with no CONFIG write")
+        if (config_write_count != 0)
+            fail("setup: a CONFIG write before the first batch");
+
         // First reset after an odd number of CONFIG writes
         send(random_batch(300, 3, rng.range(1, fan_in), 1'b0, 15, 0, 0));
-        second = random_batch(300, 3, rng.range(1, fan_in), 1'b0, 15, 0, 0);
-        send(second);
-        send(random_batch(300, 3, rng.range(1, fan_in), 1'b0, 15, 0, 0));
-        `WAIT_UNTIL(second.number >= 0 && !config_request, 20000, "traffic before the first APB reset")
+        `WAIT_UNTIL(!config_request && core_size == 300, 20000, "the first CONFIG write")
         if (config_write_count % 2 != 1)
             fail($sformatf("setup: odd number of CONFIG writes expected, %0d written", config_write_count));
-        apb_reset_in_traffic(300, 3);
-        send(random_batch(DEFAULT_SIZE, DEFAULT_COLUMNS, fan_in, 1'b0, 10, 0, 0));
+        apb_reset_in_batch(300, 3, 300, 3);
+        send(random_batch(300, 3, rng.range(1, fan_in), 1'b0, 10, 0, 0));
         send(random_batch(DEFAULT_SIZE, DEFAULT_COLUMNS, fan_in, 1'b0, 10, 0, 0));
         wait_drained(30000);
 
-        // Second reset after an even number of writes since the first
+        // Second reset after an even number of writes since the first, and
+        // software writes back the reset values.
         config_write_count = 0;
         write_config(64, 1);
         write_config(128, 2);
@@ -1444,30 +1648,352 @@ module sort_slice_tb;
         core_size    = 128;
         core_columns = 2;
         send(random_batch(128, 2, rng.range(1, fan_in), 1'b0, 15, 0, 0));
-        second = random_batch(128, 2, rng.range(1, fan_in), 1'b0, 15, 0, 0);
-        send(second);
-        send(random_batch(128, 2, rng.range(1, fan_in), 1'b0, 15, 0, 0));
-        `WAIT_UNTIL(second.number >= 0, 20000, "traffic before the second APB reset")
         if (config_write_count % 2 != 0)
             fail($sformatf("setup: even number of CONFIG writes expected, %0d written", config_write_count));
-        apb_reset_in_traffic(128, 2);
-        send(random_batch(DEFAULT_SIZE, DEFAULT_COLUMNS, fan_in, 1'b0, 10, 0, 0));
+        apb_reset_in_batch(128, 2, DEFAULT_SIZE, DEFAULT_COLUMNS);
         send(random_batch(77, 1, rng.range(1, fan_in), 1'b0, 10, 0, 0));
         wait_drained(30000);
+
+        // A core reset after an APB reset clears the hold, so the next batch
+        // takes the defaults with no CONFIG write.
+        report_watch = 1'b0;
+        wait (!apb_owned);
+        assert_apb_reset();
+        repeat (6)
+            @(pclk_sample);
+        release_apb_reset();
+        wait_config_idle();
+        item = random_batch(DEFAULT_SIZE, DEFAULT_COLUMNS, fan_in, 1'b0, 10, 0, 0);
+        ingest_force = 1'b1;
+        send(item);
+        wait_cycles(100);
+        if (item.number >= 0)
+            fail("batch started after an APB reset with no CONFIG write");
+        assert_core_reset();
+        repeat (6)
+            @(pclk_sample);
+        release_core_reset();
+        ingest_force = 1'b0;
+        writes = config_write_count;
+        item = random_batch(DEFAULT_SIZE, DEFAULT_COLUMNS, fan_in, 1'b0, 10, 0, 0);
+        send(item);
+        `WAIT_UNTIL(item.number >= 0, 2000, "the first batch after the core reset, with no CONFIG write")
+        if (config_write_count != writes)
+            fail("setup: a CONFIG write before the first batch after the core reset");
+        item = random_batch(40, 2, rng.range(1, fan_in), 1'b0, 10, 0, 0);
+        send(item);
+        wait_drained(30000);
+        repeat (12)
+            @(pclk_sample);
+        report_trust = 1'b1;
+        expect_report(item);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run reset_width
+    // ------------------------------------------------------------------
+
+    // Drops one reset pin for exactly the minimum width, falling 50 ps
+    // after a pclk edge or 50 ps before one, so it also rises there.
+    task automatic minimum_reset_pulse(bit apb, bit before_edge);
+        @(posedge pclk);
+        if (before_edge)
+            #((pclk_period - 0.05) * 1ns);
+        else
+            #(50ps);
+        if (apb)
+            presetn = 1'b0;
+        else
+            rst_n = 1'b0;
+        #(minimum_reset_ns() * 1ns);
+        if (apb)
+            presetn = 1'b1;
+        else
+            rst_n = 1'b1;
+    endtask
+
+    // Every pulse follows an even number of configuration transfers, each
+    // reset sending one and each CONFIG write one more.
+    task automatic test_reset_width();
+        int   held[4][2];
+        batch item;
+        batch tail;
+        int   writes;
+        int   since_reset;
+        set_stalls(5, 5, 5, 5, 80, 0, 8);
+        report_watch = 1'b1;
+        held   = '{'{96, 2}, '{40, 3}, '{72, 1}, '{200, 4}};
+        writes = config_write_count;
+
+        for (int pulse = 0; pulse < 4; pulse++) begin
+            bit apb;
+            bit before_edge;
+            apb         = pulse >= 2;
+            before_edge = pulse % 2 == 1;
+
+            since_reset = 1 + config_write_count - writes;
+            if (since_reset % 2 == 0)
+                write_config(33, 1);
+            write_config(held[pulse][0], held[pulse][1]);
+            wait_config_idle();
+            core_size    = held[pulse][0];
+            core_columns = held[pulse][1];
+            since_reset  = 1 + config_write_count - writes;
+            if (since_reset % 2 != 0)
+                fail($sformatf("setup: %0d configuration transfers before the pulse", since_reset));
+            send(random_batch(held[pulse][0], held[pulse][1], rng.range(1, fan_in), 1'b0, 20, 0, 10));
+            wait_drained(20000);
+
+            report_watch = 1'b0;
+            wait (!apb_owned);
+            minimum_reset_pulse(apb, before_edge);
+            writes = config_write_count;
+            $display("RESET %0s low for %.3f ns, falling %0s a pclk edge", apb ? "presetn" : "rst_n",
+                     minimum_reset_ns(), before_edge ? "50 ps before" : "50 ps after");
+            wait_config_idle();
+
+            item = random_batch(held[pulse][0], held[pulse][1], rng.range(1, fan_in), 1'b0, 20, 0, 10);
+            tail = random_batch(held[pulse][0], held[pulse][1], rng.range(1, fan_in), 1'b0, 20, 0, 10);
+            if (apb) begin
+                // The registers are back at their reset values, and the batch
+                // waits for a CONFIG write, which the bench makes on demand.
+                expect_config(DEFAULT_SIZE, DEFAULT_COLUMNS);
+                if (!apb_hold)
+                    fail("setup: no hold expected after the APB reset");
+                send(item);
+                send(tail);
+                wait_drained(30000);
+                if (config_write_count != writes + 1)
+                    fail($sformatf("setup: %0d CONFIG writes after the APB reset, one expected",
+                                   config_write_count - writes));
+            end else begin
+                // The core takes the register's value again without a write,
+                // and numbers batches from 0.
+                expect_config(held[pulse][0], held[pulse][1]);
+                send(item);
+                send(tail);
+                `WAIT_UNTIL(item.number >= 0, 2000, "the first batch after the core reset")
+                if (item.number != 0)
+                    fail($sformatf("first batch after the core reset numbered %0d", item.number));
+                wait_drained(30000);
+                if (config_write_count != writes)
+                    fail("setup: a CONFIG write after the core reset");
+                repeat (12)
+                    @(pclk_sample);
+                report_trust = 1'b1;
+            end
+            expect_report(tail);
+            report_watch = 1'b1;
+        end
+
+        // In test mode presetn bypasses its synchronizers (Sort Slice
+        // Specification, section 9), so pready follows the pin between two
+        // pclk edges. Test mode stays on until the synchronizers have seen
+        // the pin high, so that leaving it asserts no second reset.
+        report_watch = 1'b0;
+        wait (!apb_owned);
+        @(negedge pclk);
+        test_mode = 1'b1;
+        #(pclk_period / 4.0 * 1ns);
+        presetn = 1'b0;
+        #(1ns);
+        if (pready !== 1'b0)
+            fail("pready not low with presetn low in test mode");
+        #(minimum_reset_ns() * 1ns);
+        presetn = 1'b1;
+        #(1ns);
+        if (pready !== 1'b1)
+            fail("pready not high with presetn high in test mode");
+        repeat (3)
+            @(negedge pclk);
+        test_mode = 1'b0;
+        expect_config(DEFAULT_SIZE, DEFAULT_COLUMNS);
+        if (!apb_hold)
+            fail("setup: no hold expected after the APB reset in test mode");
+        tail = random_batch(60, 2, rng.range(1, fan_in), 1'b0, 20, 0, 10);
+        send(tail);
+        wait_drained(20000);
+        expect_report(tail);
+        report_watch = 1'b1;
     endtask
 
     // ------------------------------------------------------------------
     // Run config (DR-2)
     // ------------------------------------------------------------------
 
+    int commits_old;
+    int commits_new;
+
     task automatic test_config();
         int shapes[7][2];
+        int pairs[9][2];
+        int offsets[9];
         set_stalls(0, 0, 0, 0, 100, 0, 2);
         report_watch = 1'b1;
         shapes = '{'{512, 4}, '{7, 1}, '{512, 4}, '{200, 2}, '{512, 3}, '{1, 4}, '{512, 4}};
         foreach (shapes[i])
             send(random_batch(shapes[i][0], shapes[i][1], fan_in, 1'b0, 5, 0, 0));
         wait_drained(30000);
+
+        // Each pair differs from the one before in both fields.
+        pairs   = '{'{40, 3}, '{9, 4}, '{33, 2}, '{20, 1}, '{64, 4}, '{12, 2}, '{48, 1}, '{7, 3}, '{30, 4}};
+        offsets = '{-1, 0, 12, 20, 26, 32, 38, 46, 200};
+        commits_old = 0;
+        commits_new = 0;
+        foreach (pairs[i])
+            commit_trial(pairs[i][0], pairs[i][1], offsets[i]);
+        $display("COMMIT %0d batches took the old pair and %0d the new pair while a CONFIG write was in flight",
+                 commits_old, commits_new);
+        if (commits_old == 0 || commits_new == 0)
+            fail("setup: no batch started while a CONFIG write was in flight took each pair");
+    endtask
+
+    // ------------------------------------------------------------------
+    // CONFIG commit
+    // ------------------------------------------------------------------
+
+    // Unique keys, with the first head records in one run of rows 0 to
+    // head - 1, so they also frame a whole batch of head rows.
+    function automatic batch split_batch(int size, int columns, int head);
+        batch item;
+        int   plan[$];
+        int   lengths[$];
+        int   front[$];
+        int   back[$];
+        repeat (size)
+            plan.push_back(1);
+        lengths = '{head, size - head};
+        item = build_batch(rng, size, columns, plan, lengths, 0, fan_in);
+        for (int r = 0; r < size; r++)
+            if (r < head)
+                front.insert(rng.below(front.size() + 1), r);
+            else
+                back.insert(rng.below(back.size() + 1), r);
+        for (int i = 0; i < size; i++)
+            item.row[i] = 16'(i < head ? front[i] : back[i - head]);
+        item.predict(fan_in);
+        return item;
+    endfunction
+
+    function automatic batch head_batch(batch whole, int head, int columns);
+        batch item;
+        item = new(head, columns);
+        for (int i = 0; i < head; i++) begin
+            item.prefix.push_back(whole.prefix[i]);
+            item.row.push_back(whole.row[i]);
+            item.last.push_back(whole.last[i]);
+        end
+        foreach (item.payload[i])
+            item.payload[i] = rng.next();
+        item.predict(fan_in);
+        return item;
+    endfunction
+
+    // One CONFIG write changes both fields. The first record of a batch is
+    // offered offset cycles after the write is started, or before it for a
+    // negative offset. The bench cannot know which pair the batch took, so
+    // it sends the records that frame a batch of the smaller size, and a
+    // report for that batch shows that the smaller pair was bound. The
+    // payload waits until the bench knows.
+    task automatic commit_trial(int new_size, int new_columns, int offset);
+        int     old_size;
+        int     old_columns;
+        bit     new_small;
+        int     small_size;
+        int     small_columns;
+        int     large_size;
+        int     large_columns;
+        batch   whole;
+        batch   head;
+        longint write_start;
+        longint write_end;
+        batch   tail;
+        bit     valid;
+        int     number;
+        bit     checked;
+        bit     small_bound;
+        bit     new_bound;
+
+        old_size      = core_size;
+        old_columns   = core_columns;
+        new_small     = new_size < old_size;
+        small_size    = new_small ? new_size : old_size;
+        small_columns = new_small ? new_columns : old_columns;
+        large_size    = new_small ? old_size : new_size;
+        large_columns = new_small ? old_columns : new_columns;
+        whole = split_batch(large_size, large_columns, small_size);
+        head  = head_batch(whole, small_size, small_columns);
+
+        report_watch = 1'b0;
+        wait (!apb_owned);
+        load_gate    = load_beats_total;
+        ingest_hold  = offset >= 0;
+        ingest_force = 1'b1;
+        ingest_queue.push_back(head);
+        `WAIT_UNTIL(offset >= 0 || head.number >= 0, 1000, "a batch start before the CONFIG write")
+        if (offset < 0)
+            wait_cycles(1);
+
+        write_start = cycle;
+        write_end   = -1;
+        fork
+            begin
+                write_config(new_size, new_columns);
+                wait_config_idle();
+                write_end = cycle;
+            end
+            if (offset >= 0) begin
+                wait_cycles(offset);
+                ingest_hold = 1'b0;
+            end
+        join
+        `WAIT_UNTIL(head.number >= 0 && !ingest_active, 2000, "the records of the batch")
+        ingest_force = 1'b0;
+        core_size    = new_size;
+        core_columns = new_columns;
+
+        // A batch of the smaller size reports soon after its last record.
+        wait_cycles(small_size + 300);
+        read_report(valid, number, checked);
+        small_bound = checked && number == head.number;
+        new_bound   = small_bound == new_small;
+        $display("COMMIT batch %0d first record at %0d, CONFIG_BUSY seen low at %0d cycles from the write: %0s pair",
+                 head.number, head.first_cycle - write_start, write_end - write_start, new_bound ? "new" : "old");
+        if (head.first_cycle < write_start && new_bound)
+            fail($sformatf("batch %0d started before the CONFIG write and took the new pair", head.number));
+        else if (head.first_cycle > write_end && !new_bound)
+            fail($sformatf("batch %0d started after CONFIG_BUSY fell and kept the old pair", head.number));
+        else if (head.first_cycle >= write_start && head.first_cycle <= write_end)
+            if (new_bound)
+                commits_new++;
+            else
+                commits_old++;
+
+        // The rest of the larger batch under the number already given
+        if (!small_bound) begin
+            whole.number         = head.number;
+            whole.ordinal        = head.ordinal;
+            whole.framing_report = head.framing_report;
+            whole.first_cycle    = head.first_cycle;
+            foreach (egress_queue[i])
+                if (egress_queue[i] == head)
+                    egress_queue[i] = whole;
+            suffix_table[whole.number] = whole;
+            report_table.delete(head.number);
+            ingest_batch  = whole;
+            ingest_index  = small_size;
+            ingest_active = 1'b1;
+            head          = whole;
+        end
+        load_queue.push_back(head);
+        load_gate = -1;
+
+        // A batch that starts after CONFIG_BUSY fell takes both new fields.
+        tail = random_batch(new_size, new_columns, rng.range(1, fan_in), 1'b0, 10, 0, 0);
+        send(tail);
+        wait_drained(20000);
+        expect_report(tail);
+        report_watch = 1'b1;
     endtask
 
     // ------------------------------------------------------------------
@@ -1698,20 +2224,17 @@ module sort_slice_tb;
 
         // Unmatched responses: one while idle, a second answer to a member
         // and a row outside the group while a group is open.
-        inject_row.push_back(7);
-        inject_suffix.push_back(rng.next());
+        inject_response(7, item.number, rng.next());
         `WAIT_UNTIL(inject_row.size() == 0 && !rsp_offering, 1000, "the idle response")
         set_stalls(0, 0, 0, 0, 100, 10, 30);
         item = random_batch(48, 1, 4, 1'b0, 70, 0, 0);
         item.unmatched = 3;
         send(item);
         `WAIT_UNTIL(pending_row.size() > 0 && open_answered > 0, 5000, "an answered member of an open group")
-        inject_row.push_back(last_answered_row);
-        inject_suffix.push_back(~last_answered_suffix);
+        inject_response(last_answered_row, last_answered_batch, ~last_answered_suffix);
         `WAIT_UNTIL(inject_row.size() == 0 && !rsp_offering, 1000, "the repeated response")
         `WAIT_UNTIL(pending_row.size() > 0 && open_answered > 0, 5000, "another open group")
-        inject_row.push_back(32'h7fff);
-        inject_suffix.push_back(rng.next());
+        inject_response(32'h7fff, open_batch, rng.next());
         wait_drained(10000);
         expect_report(item);
         set_stalls(0, 0, 0, 0, 100, 0, 2);
@@ -1793,6 +2316,16 @@ module sort_slice_tb;
         rsp_row         = 0;
         rsp_suffix      = '0;
         rsp_key         = -1;
+        rsp_batch       = 0;
+        open_batch      = 0;
+        ingest_force    = 1'b0;
+        apb_hold_cycle  = 0;
+        core_reset_fall = 0.0;
+        apb_reset_fall  = 0.0;
+        suffix_rsp_batch     = '0;
+        held_request_batch   = '0;
+        last_answered_batch  = 0;
+        later_batch_requests = 0;
         held_request_row = '0;
         held_gather_data = '0;
         held_gather_keep = '0;
@@ -1831,7 +2364,7 @@ module sort_slice_tb;
         case (test_name)
             "latency":    time_limit_us = 20;
             "ties":       time_limit_us = 30;
-            "config":     time_limit_us = 30;
+            "config":     time_limit_us = 40;
             "hazards":    time_limit_us = 30;
             "errors":     time_limit_us = 30;
             "workload":   time_limit_us = 40;
@@ -1859,18 +2392,22 @@ module sort_slice_tb;
                 fail($sformatf("PARAMETERS reads 0x%08h", parameters));
         end
 
+        // Each run is forked, so that Verilator compiles its inlined tasks
+        // as a function of their own. One function for all runs takes the
+        // C++ compiler many minutes.
         case (test_name)
-            "workload":   test_workload();
-            "ties":       test_ties();
-            "sizes":      test_sizes();
-            "stalls":     test_stalls();
-            "core_reset": test_core_reset();
-            "apb_reset":  test_apb_reset();
-            "config":     test_config();
-            "hazards":    test_hazards();
-            "latency":    test_latency();
-            "errors":     test_errors();
-            default:      fail($sformatf("unknown test %s", test_name));
+            "workload":    fork test_workload();    join
+            "ties":        fork test_ties();        join
+            "sizes":       fork test_sizes();       join
+            "stalls":      fork test_stalls();      join
+            "core_reset":  fork test_core_reset();  join
+            "apb_reset":   fork test_apb_reset();   join
+            "reset_width": fork test_reset_width(); join
+            "config":      fork test_config();      join
+            "hazards":     fork test_hazards();     join
+            "latency":     fork test_latency();     join
+            "errors":      fork test_errors();      join
+            default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
         wait (!apb_owned);

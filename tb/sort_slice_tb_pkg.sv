@@ -78,6 +78,7 @@ package sort_slice_tb_pkg;
         int        number;
         int        ordinal;
         int        framing_report;
+        longint    first_cycle;
 
         function new(int rows, int column_count);
             size           = rows;
@@ -90,6 +91,7 @@ package sort_slice_tb_pkg;
             number         = -1;
             ordinal        = -1;
             framing_report = 0;
+            first_cycle    = -1;
         endfunction
 
         function int beats();
@@ -232,6 +234,42 @@ package sort_slice_tb_pkg;
                 end
                 first = stop + 1;
             end
+        endfunction
+
+        // Same records and rows with every suffix inverted, so each resolved
+        // group of distinct suffixes leaves in the opposite order.
+        function batch twin(random_source rng, int fan_in);
+            batch item;
+            item        = new(size, columns);
+            item.prefix = prefix;
+            item.row    = row;
+            item.last   = last;
+            foreach (suffix[key])
+                item.suffix[key] = ~suffix[key];
+            foreach (item.payload[i])
+                item.payload[i] = rng.next();
+            item.predict(fan_in);
+            return item;
+        endfunction
+
+        // Whether one row's suffix, changed to value, moves the sorted order
+        function bit order_moves(int key, bit [63:0] value, int fan_in);
+            int        earlier[$];
+            bit        known;
+            bit [63:0] kept;
+            bit        moved;
+            earlier     = order;
+            known       = suffix.exists(key);
+            kept        = suffix_of(key);
+            suffix[key] = value;
+            predict(fan_in);
+            moved = order != earlier;
+            if (known)
+                suffix[key] = kept;
+            else
+                suffix.delete(key);
+            predict(fan_in);
+            return moved;
         endfunction
 
         // Where a wrong gathered value came from, for failure messages

@@ -1,0 +1,12 @@
+// ------------------------------------------------------------------
+// slvt_heavy.v    Netlist over the SLVT cap, for the share check
+// ------------------------------------------------------------------
+
+// Three of four instances are SLVT, so the share check must fail.
+module slvt_heavy (input a, output y);
+    wire n1, n2, n3;
+    INVx1_ASAP7_75t_SL u_first (.A(a), .Y(n1));
+    INVx1_ASAP7_75t_SL u_second (.A(n1), .Y(n2));
+    INVx1_ASAP7_75t_SL u_third (.A(n2), .Y(n3));
+    INVx1_ASAP7_75t_L u_fourth (.A(n3), .Y(y));
+endmodule
