@@ -110,3 +110,45 @@ Testbench runs are named by their ``+test=`` argument.
        lane. The batch interval rose from 768 to 820 cycles.
      - Placement runs P1 and P2 (overflow 747 after the change), the
        scheduler model with the lane rule, testbench run ``workload``
+   * - DR-11
+     - A suffix request names only a row, which is local to its batch.
+       While one batch is merged and the next arrives, the column buffer
+       holds suffixes of both and cannot tell which row 5 is meant. An
+       answer from the wrong batch echoes the same row, is accepted, and
+       orders the group by the wrong suffixes with no error.
+     - High
+     - The request carries the batch number (``suffix_req_batch``), the
+       response echoes it (``suffix_rsp_batch``), and a response is matched
+       on row and batch. Batches are numbered from 0 after each core reset
+       by the slice and its neighbours alike.
+     - Testbench run ``ties`` (two batches in flight with ties on the same
+       rows and different suffixes, responses naming the other batch)
+   * - DR-12
+     - A core reset pulse shorter than a ``pclk`` period can be missed by
+       the APB side, which then never resends the configuration, and the
+       slice accepts nothing.
+     - Medium
+     - Already handled by the specification: each reset is held low for
+       at least eight ``clk`` and four ``pclk`` cycles. The reason is now
+       stated with it.
+     - Testbench run ``reset_width`` (each reset at exactly 40 ns at the
+       worst ``pclk`` phases, after an even number of transfers) and a
+       width check on every run
+   * - DR-13
+     - An APB reset alone sends the default batch size to the core while
+       the ingest keeps its own size. The slice then frames batches at the
+       wrong boundary, and only a core reset recovers.
+     - High
+     - After an APB reset alone, the batch in progress finishes, and the
+       core holds ``run_ready`` at the next batch's first record until a
+       configuration from a CONFIG write after the reset arrives.
+     - Testbench run ``apb_reset`` (reset in mid-batch with non-default
+       sizes, hold until the write, no lost boundary)
+   * - DR-14
+     - Size and column count written separately could give a batch half
+       of a new configuration, with no status showing when it applies.
+     - Low
+     - Already handled: one CONFIG register holds both fields and crosses
+       as one transfer, and ``CONFIG_BUSY`` falls when the core holds it.
+     - Testbench run ``config`` (batches started at offsets around a write
+       that changes both fields take the old pair or the new one)
