@@ -54,6 +54,28 @@ proc read_slow_libs {} {
     }
 }
 
+# Both analysis corners, each with its own flavours' Liberty. The
+# macros have a typical view only, which serves both corners. The fast
+# SIMPLE RVT file comes in two releases: the first by name is taken in
+# every family, so that no cell is read twice.
+proc read_corner_libs {} {
+    global platform_dir macro_masters flow
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners {*}[dict keys $flow(corners)]
+    dict for {corner lib_corner} $flow(corners) {
+        foreach flavour {LVT RVT SLVT} {
+            foreach family {AO INVBUF OA SEQ SIMPLE} {
+                set paths [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${lib_corner}_nldm_*.lib*]]
+                if {![llength $paths]} { flow_fail "no $family $flavour Liberty at $lib_corner" }
+                read_liberty -corner $corner [lindex $paths 0]
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+        }
+    }
+}
+
 proc set_flow_rc {} {
     global platform_dir flow
     source $platform_dir/setRC.tcl
@@ -128,6 +150,80 @@ proc outline {} {
     }
     if {!$notch} { flow_fail "the die is not an L" }
     return [list [microns $size] [microns $notch]]
+}
+
+# Setup and hold at each corner, one line a corner
+proc slack_lines {} {
+    global flow
+    set lines {}
+    foreach corner [dict keys $flow(corners)] {
+        lappend lines [format "%-5s wns %9.1f  tns %11.1f  whs %9.1f  ths %11.1f ps" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    return $lines
+}
+
+# Worst paths of each corner and check into one file
+proc write_paths {path} {
+    global flow
+    file delete $path
+    foreach corner [dict keys $flow(corners)] {
+        foreach check {max min} {
+            report_checks -path_delay $check -scenes $corner -group_path_count 5 -sort_by_slack \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
+        }
+    }
+}
+
+# Total, horizontal and vertical overflow from a global route log
+proc route_overflow {log} {
+    if {![regexp {\nTotal\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+)\s*/\s*([0-9]+)\s*/\s*([0-9]+)} $log -> horizontal vertical total]} {
+        flow_fail "no overflow figures in the global route log"
+    }
+    return [list $total $horizontal $vertical]
+}
+
+# Slew and capacitance limits missed, over both corners. The fanout
+# count is left out: it crashed in OpenSTA after a global route, and no
+# view or constraint sets a fanout limit.
+proc limit_line {} {
+    return [format "limits missed: slew %d  capacitance %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Skew and insertion delay of each clock at each corner
+proc write_clocks {path} {
+    global flow
+    file delete $path
+    foreach corner [dict keys $flow(corners)] {
+        tee -quiet -file $path -append [list report_clock_skew -setup -scenes $corner -digits 1]
+        tee -quiet -file $path -append [list report_clock_skew -hold -scenes $corner -digits 1]
+        tee -quiet -file $path -append [list report_clock_latency -scenes $corner -digits 1]
+    }
+}
+
+# Instances, standard-cell area and utilization as report_design_area
+# gives them
+proc size_line {} {
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} { incr cells }
+    }
+    tee -variable area_log report_design_area
+    if {![regexp {area\s+([0-9.]+)\s+\S+\s+([0-9.]+)% utilization} $area_log -> area share]} {
+        flow_fail "no design area in: $area_log"
+    }
+    return [format "cells %d  design area %.1f um2  utilization %.1f%%" $cells $area $share]
+}
+
+# Instance count by master, for the repair tallies
+proc master_counts {} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    return $counts
 }
 
 # Layout picture without the supply nets, which would hide the cells

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk    Implementation stages through global placement
+# flow.mk    Implementation stages from synthesis to GDS
 # ------------------------------------------------------------------
 #
 # Each stage is redone when the content of its inputs changes, never
@@ -18,7 +18,7 @@ flow_build    := $(abspath $(FLOW_BUILD))
 flow_platform := $(flow_build)/platform/asap7
 flow_stamps   := $(flow_build)/stamps
 flow_logs     := $(flow_build)/logs
-flow_env      := FLOW_BUILD=$(flow_build) PLATFORM_DIR=$(flow_platform)
+flow_env      := FLOW_BUILD=$(flow_build) PLATFORM_DIR=$(flow_platform) FLOW_HOME=$(FLOW_HOME)
 flow_openroad := $(flow_env) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
 
 # Hash of the named files' contents and of extra words
@@ -28,6 +28,7 @@ flow_hash = $(firstword $(shell cd $(flow_root) && { echo '$(2)'; sha256sum $(1)
 # Stage hashes
 # ------------------------------------------------------------------
 
+flow_sdc       := constraints/sort_slice_func.sdc constraints/sort_slice_flow.sdc
 flow_tools     := $(shell $(OPENROAD) -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 platform_hash  := $(call flow_hash,flow/platform.tcl flow/dont_use.txt $(FLOW_HOME)/platforms/asap7/config.mk,$(flow_tools))
 synth_hash     := $(call flow_hash,flow/flow.mk flow/config.mk constraints/sort_slice_func.sdc $(FLOW_RTL),$(platform_hash))
@@ -35,6 +36,11 @@ floorplan_hash := $(call flow_hash,flow/floorplan.tcl flow/common.tcl flow/setti
 pdn_hash       := $(call flow_hash,flow/pdn.tcl flow/common.tcl flow/settings.tcl,$(floorplan_hash))
 scan_hash      := $(call flow_hash,flow/scan.tcl flow/common.tcl,$(pdn_hash))
 place_hash     := $(call flow_hash,flow/place.tcl flow/common.tcl flow/settings.tcl constraints/sort_slice_func.sdc,$(scan_hash) $(FLOW_THREADS))
+stitch_hash    := $(call flow_hash,$(wildcard flow/stitch.tcl) flow/common.tcl flow/settings.tcl,$(place_hash))
+cts_hash       := $(call flow_hash,flow/cts.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(stitch_hash) $(FLOW_THREADS))
+grt_hash       := $(call flow_hash,flow/global_route.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(cts_hash) $(FLOW_THREADS))
+route_hash     := $(call flow_hash,flow/detail_route.tcl flow/common.tcl flow/settings.tcl,$(grt_hash))
+final_hash     := $(call flow_hash,flow/final.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(route_hash))
 
 platform_stamp  := $(flow_stamps)/platform.$(platform_hash)
 synth_stamp     := $(flow_stamps)/synth.$(synth_hash)
@@ -42,6 +48,11 @@ floorplan_stamp := $(flow_stamps)/floorplan.$(floorplan_hash)
 pdn_stamp       := $(flow_stamps)/pdn.$(pdn_hash)
 scan_stamp      := $(flow_stamps)/scan.$(scan_hash)
 place_stamp     := $(flow_stamps)/place.$(place_hash)
+stitch_stamp    := $(flow_stamps)/stitch.$(stitch_hash)
+cts_stamp       := $(flow_stamps)/cts.$(cts_hash)
+grt_stamp       := $(flow_stamps)/grt.$(grt_hash)
+route_stamp     := $(flow_stamps)/route.$(route_hash)
+final_stamp     := $(flow_stamps)/final.$(final_hash)
 
 # Runs one stage, keeps its log and its time, and shows the log's end
 # when it fails
@@ -54,7 +65,7 @@ define flow_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(flow_build)/reports/times.txt
 endef
 
-.PHONY: platform synth floorplan pdn scan place place-check slvt-check check-floorplan check-floorplan-fails
+.PHONY: platform synth floorplan pdn scan place stitch cts grt route final place-check slvt-check check-floorplan check-floorplan-fails
 
 platform:  $(platform_stamp)
 synth:     $(synth_stamp)
@@ -62,6 +73,11 @@ floorplan: $(floorplan_stamp)
 pdn:       $(pdn_stamp)
 scan:      $(scan_stamp)
 place:     $(place_stamp)
+stitch:    $(stitch_stamp)
+cts:       $(cts_stamp)
+grt:       $(grt_stamp)
+route:     $(route_stamp)
+final:     $(final_stamp)
 
 # ------------------------------------------------------------------
 # Technology view
@@ -119,6 +135,33 @@ $(place_stamp): | $(scan_stamp)
 
 # The placed database under its own name, for sign-off's early run
 $(FLOW_BUILD)/3_place.odb: | $(place_stamp)
+	@test -f $@
+
+# Scan chains stitched by placement, 3_place.odb to 3_stitch.odb
+$(stitch_stamp): | $(place_stamp)
+	@test -f $(flow_root)/flow/stitch.tcl || { echo "flow: stitch needs flow/stitch.tcl"; exit 1; }
+	$(call flow_run,stitch,$(flow_openroad) $(flow_root)/flow/stitch.tcl)
+	@test -f $(flow_build)/3_stitch.odb || { echo "flow: stitch wrote no 3_stitch.odb"; exit 1; }
+	@touch $@
+
+$(cts_stamp): | $(stitch_stamp)
+	$(call flow_run,cts,$(flow_openroad) $(flow_root)/flow/cts.tcl)
+	@touch $@
+
+$(grt_stamp): | $(cts_stamp)
+	$(call flow_run,grt,$(flow_openroad) $(flow_root)/flow/global_route.tcl)
+	@touch $@
+
+$(route_stamp): | $(grt_stamp)
+	$(call flow_run,route,$(flow_openroad) $(flow_root)/flow/detail_route.tcl)
+	@touch $@
+
+$(final_stamp): | $(route_stamp)
+	$(call flow_run,final,$(flow_openroad) $(flow_root)/flow/final.tcl)
+	@touch $@
+
+# The files that sign-off reads
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds: | $(final_stamp)
 	@test -f $@
 
 # ------------------------------------------------------------------

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-# settings.tcl    Floorplan, grid and placement settings
+# settings.tcl    Settings of every implementation stage
 # ------------------------------------------------------------------
 #
-# Lengths in um. Read by every stage and by the floorplan check.
+# Lengths in um, times in ps. Read by every stage and by the floorplan
+# check.
 
 # ------------------------------------------------------------------
 # Outline
@@ -78,3 +79,52 @@ set flow(place_density)    0.62
 set flow(estimate_fanout)  200     ;# nets left out of the congestion estimate
 set flow(estimate_rounds)  1       ;# rip-up rounds of the estimate
 set flow(slvt_limit)       0.28
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Liberty corner of each analysis corner, slow first
+set flow(corners) {
+    slow SS
+    fast FF
+}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set flow(clock_wire_layer)   M5      ;# clock wire estimate, 19 ohm/um against 51 stock
+set flow(clock_buffers)      {BUFx12f_ASAP7_75t_L}
+set flow(clock_root_buffer)  BUFx16f_ASAP7_75t_L
+set flow(cluster_size)       20      ;# sinks per leaf buffer
+set flow(cluster_diameter)   50      ;# um
+
+# Repair after the tree, at SS for setup and at SS and FF for hold
+set flow(cts_setup_margin)   60
+set flow(cts_hold_margin)    10
+set flow(buffer_limit)       30      ;# percent of instances that repair may add
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set flow(route_adjustment)   0.25    ;# M2 to M7 capacity held back
+set flow(grt_setup_margin)   40
+set flow(antenna_rounds)     3
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+set flow(route_threads)      8
+set flow(route_iterations)   64
+set flow(route_drc_limit)    0
+
+# ------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------
+
+# Filler only: decap added after routing can break spacing to wires
+set flow(fillers)            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set flow(empty_gds_cells)    {fakeram.*}
