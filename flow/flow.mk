@@ -183,18 +183,18 @@ place-check: place
 slvt-check: place
 	@SLVT_INPUT=$(flow_build)/3_place.odb $(OPENROAD) -no_init -exit $(flow_root)/scripts/slvt_share.tcl
 
-check-floorplan: place
-	@cd $(flow_root) && $(flow_env) CHECK_DB=$(flow_build)/3_place.odb \
+check-floorplan: stitch
+	@cd $(flow_root) && $(flow_env) CHECK_DB=$(flow_build)/3_stitch.odb \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(flow_logs)/check_floorplan.log 2>&1; \
 	status=$$?; grep "^[A-Z]* \|^floorplan check" $(flow_logs)/check_floorplan.log; exit $$status
 
 # The check must fail on a database that breaks one rule. Each case
 # edits a copy of the placed database and names the item that must
 # fail in a line '# Fails: ITEM'.
-check-floorplan-fails: place
+check-floorplan-fails: stitch
 	@cd $(flow_root) && for case in tests/cases/floorplan_*.tcl; do \
 		copy=$(flow_build)/cases/$$(basename $$case .tcl).odb; mkdir -p $$(dirname $$copy); \
-		$(flow_env) CASE_INPUT=$(flow_build)/3_place.odb CASE_OUTPUT=$$copy $(OPENROAD) -no_init -exit $$case > $$copy.log 2>&1 \
+		$(flow_env) CASE_INPUT=$(flow_build)/3_stitch.odb CASE_OUTPUT=$$copy $(OPENROAD) -no_init -exit $$case > $$copy.log 2>&1 \
 			|| { cat $$copy.log; exit 1; }; \
 		if $(flow_env) CHECK_DB=$$copy $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl >> $$copy.log 2>&1; then \
 			echo "$$case: the floorplan check passed a broken database"; exit 1; \

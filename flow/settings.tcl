@@ -62,6 +62,13 @@ set flow(pin_pitch)        0.432   ;# nine M5 or M4 tracks
 set flow(suffix_reach)     40.0    ;# suffix pins within this of the inner corner
 
 # ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set flow(scan_chains)      8       ;# chains 0 to 6 on clk, the last on pclk
+set flow(scan_balance)     0.05    ;# largest spread of the clk chains' lengths
+
+# ------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------
 

@@ -197,22 +197,112 @@ result pin_sides [expr {![llength $misplaced]}] \
 # Scan chains
 # ------------------------------------------------------------------
 
-# A scan flip-flop is stitched once its SI no longer shares the D net.
-set flops 0
-set stitched 0
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    incr flops
-    set data [[$inst findITerm D] getNet]
-    set scan [[$inst findITerm SI] getNet]
-    if {$scan ne "NULL" && $scan ne $data} { incr stitched }
+# Each chain is traced back from scan_out[k] to scan_in[k], through
+# the buffers that hold repair and the port buffers add. Flip-flops take
+# the clock found by tracing their clock pin through buffers and clock
+# gates to a port.
+proc driver_of {iterm_or_net} {
+    set net [expr {[string match *dbNet* $iterm_or_net] ? $iterm_or_net : [$iterm_or_net getNet]}]
+    if {$net eq "NULL"} { return {} }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list pin $iterm] }
+    }
+    return {}
 }
-if {!$flops} {
+
+# Input pins of a cell that passes a signal straight through
+proc through_pin {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] == 1} { return [lindex $inputs 0] }
+    return ""
+}
+
+proc clock_port {inst} {
+    set pin [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver_of $pin] kind found
+        if {$kind eq "port"} { return $found }
+        if {$kind ne "pin"} { return "" }
+        set pin [through_pin [$found getInst]]
+        if {$pin eq ""} { return "" }
+    }
+    return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+set chain_faults {}
+set lengths {}
+set chained 0
+array set seen {}
+for {set k 0} {$k < $flow(scan_chains)} {incr k} {
+    set bterm [$block findBTerm "scan_out\[$k\]"]
+    if {$bterm eq "NULL"} { lappend chain_faults "no port scan_out\[$k\]"; continue }
+    set at [driver_of [$bterm getNet]]
+    set flops {}
+    set reached ""
+    for {set step 0} {$step < 100000} {incr step} {
+        lassign $at kind found
+        if {$kind eq "port"} { set reached $found; break }
+        if {$kind ne "pin"} { break }
+        set inst [$found getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {[info exists seen($inst)]} { lappend chain_faults "chain $k meets [$inst getName] twice"; break }
+            set seen($inst) $k
+            lappend flops $inst
+            set at [driver_of [$inst findITerm SI]]
+        } else {
+            set pin [through_pin $inst]
+            if {$pin eq ""} { break }
+            set at [driver_of $pin]
+        }
+    }
+    if {$reached ne "scan_in\[$k\]"} {
+        lappend chain_faults "chain $k from scan_out\[$k\] reaches '$reached' after [llength $flops] flip-flops"
+        continue
+    }
+    lappend lengths [llength $flops]
+    incr chained [llength $flops]
+    set clock [expr {$k == $flow(scan_chains) - 1 ? "pclk" : "clk"}]
+    foreach inst $flops {
+        if {[clock_port $inst] ne $clock} {
+            lappend chain_faults "chain $k holds [$inst getName], not clocked by $clock"
+            break
+        }
+    }
+    set last [lindex $flops 0]
+    if {$last ne "" && [regexp {stage1} [$last getName]]} {
+        lappend chain_faults "chain $k ends on synchronizer stage [$last getName]"
+    }
+}
+if {$chained != [llength $scan_flops] && ![llength $chain_faults]} {
+    lappend chain_faults "$chained of [llength $scan_flops] scan flip-flops on a chain"
+}
+set core_lengths [lrange $lengths 0 end-1]
+if {[llength $core_lengths] == $flow(scan_chains) - 1} {
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set spread [expr {$longest ? double($longest - $shortest) / $longest : 1.0}]
+    if {$spread > $flow(scan_balance)} {
+        lappend chain_faults [format "clk chains differ by %.1f%%, limit %.0f%%" [expr {100 * $spread}] [expr {100 * $flow(scan_balance)}]]
+    }
+}
+if {![llength $scan_flops]} {
     result chains 0 "no scan flip-flop in the database"
-} elseif {$stitched < $flops} {
-    result chains 0 "$stitched of $flops scan flip-flops stitched: chains are not stitched yet"
+} elseif {[llength $chain_faults]} {
+    result chains 0 "[llength $chain_faults] faults: [join [lrange $chain_faults 0 2] {; }]"
 } else {
-    result chains 1 "all $flops scan flip-flops stitched"
+    result chains 1 "$flow(scan_chains) chains of [join $lengths /] flip-flops, the last on pclk"
 }
 
 # ------------------------------------------------------------------
