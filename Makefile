@@ -109,3 +109,4 @@ slvt-fails:
 runs-pictures:
 	convert $(BUILD)/$(DESIGN)/images/place.png -resize 600x600 -colors 64 runs/place.png
 	convert $(BUILD)/$(DESIGN)/images/floorplan.png -resize 600x600 -colors 64 runs/floorplan.png
+	convert $(BUILD)/$(DESIGN)/images/cts.png -resize 600x600 -colors 64 runs/cts.png

@@ -15,8 +15,10 @@ too. Timing is at SS in the ``func`` mode with 5% derates and 40 ps of setup
 uncertainty. Before the clock tree, clocks are ideal and hold is indicative
 only. Overflow is the global-route estimate after placement (total, and the
 largest horizontal and vertical overflow in one gcell). Area is the
-standard-cell area without macros. A dash marks a figure that the stage
-does not give.
+standard-cell area without macros. From the clock tree on, hold is given
+at the worse corner, marked FF where that is the fast corner, and the DRC
+column holds the detailed router's violation count. A dash marks a figure
+that the stage does not give.
 
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 Run   Change                        Stage     WNS (ps)   TNS (ps)  Hold (ps) Overflow           DRC   Area (um2) Commit
@@ -28,6 +30,10 @@ P1    L outline, FAN_IN 4           placement -28.0      -569.3    4.3       137
 P2    Lane crossbar                 placement -66.4      -1,291.7  -         747 (4 / 1)        -     5,414      work tree
 P3    FAN_IN 6, placement repair    placement -404.9     -58,875.2 -4.6      0 (0 / 0)          -     6,092      work tree
 P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (1 / 0)          -     5,414      ee7ef46
+P5    Suffix batch, CONFIG hold     placement -78.2      -3,690.5  -         1 (1 / 0)          -     -          30e5305
+R1    Clock tree, SS and FF repair  tree      59.8       0.0       -1.3 FF   -                  -     -          35c0591
+R1    Global route and repair       global    26.3       0.0       -28.0 FF  0 (0 / 0)          -     -          35c0591
+R1    Detailed route, stopped       detailed  -          -         -         -                  2,050 -          35c0591
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -37,3 +43,7 @@ P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (
 - Run P1: place_p1.rst
 - Runs P2 to P4: place_p2.rst
 - Runs M1 and M2: mutants_m1.rst
+- Run M3: mutants_m2.rst
+- Run C1: coverage_c1.rst
+- Run SC1: scan_sc1.rst
+- Run R1: route_r1.rst

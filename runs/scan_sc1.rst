@@ -1,11 +1,11 @@
 ..
    ------------------------------------------------------------------
-   scan_s1.rst    Scan chains stitched on the placed database
+   scan_sc1.rst   Scan chains stitched on the placed database
    ------------------------------------------------------------------
 
-=====================================
-Scan Run S1: Chains on the Placement
-=====================================
+======================================
+Scan Run SC1: Chains on the Placement
+======================================
 
 1. Stitching
 ============
