@@ -33,7 +33,7 @@ P4    FAN_IN 4, placement repair    placement -53.4      -981.3    4.2       2 (
 P5    Suffix batch, CONFIG hold     placement -78.2      -3,690.5  -         1 (1 / 0)          -     -          30e5305
 R1    Clock tree, SS and FF repair  tree      59.8       0.0       -1.3 FF   -                  -     -          35c0591
 R1    Global route and repair       global    26.3       0.0       -28.0 FF  0 (0 / 0)          -     -          35c0591
-R1    Detailed route, stopped       detailed  -          -         -         -                  2,050 -          35c0591
+R1    Detailed route, 2 h limit     detailed  -          -         -         -                  145   -          35c0591
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records

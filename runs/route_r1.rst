@@ -3,9 +3,9 @@
    route_r1.rst    First clock tree, global and detailed route
    ------------------------------------------------------------------
 
-==============================================
-Run R1: Clock Tree, Routing and the First GDS
-==============================================
+==============================
+Run R1: Clock Tree and Routing
+==============================
 
 1. Run
 ======
@@ -23,16 +23,16 @@ With both test inputs free, four kinds of path appeared that no repair can
 or should close, and the first tree read -38 ns of setup slack at SS. Each
 was given its own exception in the flow constraints.
 
-=========================================== =================================== ===================
-Path                                        Cause                               Slack after tree
-=========================================== =================================== ===================
-``scan_en`` to 8,700 SE pins                Net left unbuffered by placement,   -38,310 ps
-                                            whose repair saw it held at 0
-``scan_en`` to every SE pin, buffered       1.25 ns period against the 10 ns    -4,954 ps
-                                            shift clock of the mode
-``rst_n`` through the synchronizer bypass   One-period bound of the first stage -522 ps
-``presetn`` through the bypass to ``pready`` No register between the two ports -280 ps
-=========================================== =================================== ===================
+============================================ =================================== ===================
+Path                                         Cause                               Slack after tree
+============================================ =================================== ===================
+``scan_en`` to 8,700 SE pins                 Net left unbuffered by placement,   -38,310 ps
+                                             whose repair saw it held at 0
+``scan_en`` to every SE pin, buffered        1.25 ns period against the 10 ns    -4,954 ps
+                                             shift clock of the mode
+``rst_n`` through the synchronizer bypass    One-period bound of the first stage -522 ps
+``presetn`` through the bypass to ``pready`` No register between the two ports   -280 ps
+============================================ =================================== ===================
 
 The first is mended by ``repair_design`` right after the tree, which added
 418 buffers on 59 nets. ``scan_en`` gets the shift period as a multicycle
@@ -124,13 +124,31 @@ the setup pass, it reached 150 iterations, but total hold slack stayed at
 therefore repaired only at the clock tree in this run, and the routed
 stages report it.
 
-6. Not Closed
+6. Detailed Route
+=================
+
+Detailed routing on 8 threads left 16,480 violations after its first pass
+(about 80 minutes), 2,895 after the first optimization iteration, 2,050
+after the second and 145 after the third. The stage's two-hour time limit
+stopped it early in the fourth iteration, so the run has no routed
+database, fill, GDS or sign-off run::
+
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0195] Start 4th optimization iteration.
+    rc=124 7202 s
+
+Most markers of the first pass were M2 end-of-line and short violations at
+pin access. The next run holds back more of the lower layers in global
+routing, and the hold buffers of section 4 add to the crowding there.
+
+7. Not Closed
 =============
 
 - Hold at FF after global route is -28.0 ps (THS -1.29 ns). The next run
   needs a hold repair that converges after routing, or more margin at the
   tree.
 - Setup at global route is 26.3 ps, below the stated 40 ps margin.
+- Detailed routing did not finish within the stage's two-hour limit.
 - 119 slew limits are still missed after global route. The nets were not
   examined.
 - ``presetn`` reaches ``pready`` through the APB synchronizer's bypass with
