@@ -428,6 +428,18 @@ SRAM inputs (50 ps hold)           SRAM clock pins balanced with the register
 Placement, clock tree and global route each carry a stated setup margin.
 Until the first layer RC correlation they are 100, 60 and 40 ps.
 
+The clock trees are held to the limits below, taken over every register
+and macro clock pin of each clock on the routed block with extracted
+parasitics. They leave about 20% over the first clock tree (run R1), whose
+``clk`` registers arrived between 292 and 374 ps at SS.
+
+======== ================== ============== ================== ==============
+Clock    Insertion at SS    Skew at SS     Insertion at FF    Skew at FF
+======== ================== ============== ================== ==============
+``clk``  450 ps             100 ps         300 ps             70 ps
+``pclk`` 200 ps             60 ps          120 ps             40 ps
+======== ================== ============== ================== ==============
+
 9. Test
 =======
 

@@ -83,6 +83,7 @@ set flow(pin_layer_v)      M5      ;# pins on north, south and notch south edges
 # ------------------------------------------------------------------
 
 set flow(place_density)    0.62
+set flow(place_setup_margin) 100     ;# placed WNS at SS, ideal clocks
 set flow(estimate_fanout)  200     ;# nets left out of the congestion estimate
 set flow(estimate_rounds)  1       ;# rip-up rounds of the estimate
 set flow(slvt_limit)       0.28
