@@ -42,7 +42,8 @@ finished yet, so no GDS and no whole sign-off run exist.
 | Static IR drop per rail | <= 3% | not yet measured | |
 | Layer RC correlation | within 10% a layer | not yet measured (needs the routed block) | |
 | Global-route against extracted slack | within 40 ps, 500 endpoints | not yet measured | |
-| Stage setup margins | stated and met | stated (100, 60 and 40 ps) before correlation; placement and global route miss them | P5, R1 |
+| Stage setup margins | stated and met | stated (100, 60 and 40 ps) before correlation; all three missed: -78.2, +59.8 and +26.3 ps (`make margin-check`) | P5, R1 |
+| Clock insertion and skew | limits of the specification, section 8 | 292 to 374 ps for `clk` registers at SS after the tree; not yet measured on a routed block | R1 |
 | Sign-off at SS and FF with OCV | SIGNOFF PASS | not yet run | |
 
 ## Use
@@ -69,6 +70,10 @@ Other targets:
 | `make check-floorplan` | The floorplan and scan chain targets on the stitched database |
 | `make scan-shift` | Shift simulation through every chain of a netlist (`SCAN_NETLIST`) |
 | `make slvt-final` | SLVT share of the routed block                         |
+| `make rc-check`, `slack-check` | Layer RC and global-route slack against OpenRCX extraction of the routed block |
+| `make layer-rc`   | Fits per-layer unit R and C from the routed block into flow/layer_rc.tcl |
+| `make margin-check` | Each stage's setup slack against its margin          |
+| `make clock-check` | Insertion delay and skew of each clock on the routed block |
 | `scripts/xcheck.sh` | Four-state simulation: no control output unknown after reset |
 
 Each own check has a `-fails` twin that must fail on a planted fault.
