@@ -71,10 +71,12 @@ scheme = "qualified"
 from   = [
     "u_apb_registers.u_config_crossing.transfer_size",
     "u_apb_registers.u_config_crossing.transfer_columns",
+    "u_apb_registers.u_config_crossing.transfer_written",
 ]
 to     = [
     "u_apb_registers.u_config_crossing.config_size",
     "u_apb_registers.u_config_crossing.config_columns",
+    "u_apb_registers.u_config_crossing.config_hold",
 ]
 reason = "configuration held stable from the request toggle until the acknowledge returns, captured on the synchronized request"
 
