@@ -53,7 +53,7 @@ set logged [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route
 if {$logged eq ""} { flow_fail "no violation count in the router's log" }
 if {$logged != $count} { flow_fail "the router's log gives $logged violations, its DRC file $count" }
 
-set iterations [regexp -all -inline {Start ([0-9]+)(?:st|nd|rd|th) optimization iteration} $router_log]
+set iterations [regexp -all {DRT-0195\] Start} $router_log]
 set wire_length ""
 regexp {Total wire length = ([0-9.]+)} [lindex [regexp -all -inline {Total wire length = [0-9.]+} $router_log] end] -> wire_length
 set vias ""
@@ -64,7 +64,7 @@ puts $report [format "drc markers     %8d" $count]
 dict for {kind number} $markers {
     puts $report [format "  %-36s %6d" $kind $number]
 }
-puts $report [format "iterations      %8d" [expr {[llength $iterations] / 2}]]
+puts $report [format "iterations      %8d" $iterations]
 puts $report [format "wire length     %8s um" $wire_length]
 puts $report [format "vias            %8s" $vias]
 puts $report [format "antenna nets    %8d" $antenna_nets]

@@ -81,10 +81,14 @@ set status [catch {exec klayout -zz -rd design_name=sort_slice -rd in_def=$build
 puts $stream_log
 if {$status} { flow_fail "GDS stream failed" }
 if {![file exists $build_dir/final.gds]} { flow_fail "no final.gds" }
+# Every warning fails the stream but two. The SRAM cells are empty by
+# the setting above, and the DEF's 1 nm unit is an exact multiple of the
+# technology's 0.25 nm, so KLayout's note on the unit loses nothing.
 foreach line [split $stream_log "\n"] {
-    if {[regexp -nocase {warning|error} $line] && ![regexp {ignored\. Matches GDS_ALLOW_EMPTY} $line]} {
-        flow_fail "GDS stream: $line"
-    }
+    if {![regexp -nocase {warning|error} $line]} continue
+    if {[regexp {ignored\. Matches GDS_ALLOW_EMPTY} $line]} continue
+    if {[regexp {DEF UNITS is 1000 .* reader DBU is set to 0\.00025} $line]} continue
+    flow_fail "GDS stream: $line"
 }
 
 # A via lost in the stream leaves its cut layer short. Each cut layer
@@ -100,10 +104,10 @@ proc cut_shapes {via} {
 }
 
 set cut_counts {}
-proc add_cuts {via times} {
+proc add_cuts {via} {
     global cut_counts via_cuts
     if {![info exists via_cuts($via)]} { set via_cuts($via) [cut_shapes $via] }
-    dict for {layer count} $via_cuts($via) { dict incr cut_counts $layer [expr {$count * $times}] }
+    dict for {layer count} $via_cuts($via) { dict incr cut_counts $layer $count }
 }
 
 set decoder [odb::dbWireDecoder]
@@ -113,9 +117,9 @@ foreach net [$block getNets] {
         $decoder begin $wire
         while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-                add_cuts [$decoder getTechVia] 1
+                add_cuts [$decoder getTechVia]
             } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-                add_cuts [$decoder getVia] 1
+                add_cuts [$decoder getVia]
             }
         }
     }
@@ -124,7 +128,7 @@ foreach net [$block getNets] {
             if {![$box isVia]} continue
             set via [$box getTechVia]
             if {$via eq "NULL"} { set via [$box getBlockVia] }
-            add_cuts $via 1
+            add_cuts $via
         }
     }
 }

@@ -13,14 +13,18 @@ set_flow_rc
 # Global route
 # ------------------------------------------------------------------
 
+# The router finds the clock nets through the timer, to keep them on
+# their own layers, so the clocks are defined before it runs.
+read_sdc $project_dir/constraints/sort_slice_flow.sdc
+
 set_global_routing_layer_adjustment $flow(min_signal_layer)-$flow(max_signal_layer) $flow(route_adjustment)
 tee -variable router_log [list global_route -verbose \
     -congestion_report_file $build_dir/reports/grt_congestion.rpt]
 set route_overflow [route_overflow $router_log]
 
 # Port delays count from the mean register arrival, so the constraints
-# are read once the routed parasitics exist, and the estimate is redone
-# after their loads.
+# are read again once the routed parasitics exist, and the estimate is
+# redone after their loads.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/sort_slice_flow.sdc
@@ -50,9 +54,9 @@ if {$needed} {
         -max_buffer_percent $flow(buffer_limit) -verbose]
     detailed_placement
 
-    # Hold repair inside an incremental route stalled for over ten
-    # minutes an iteration on this block. Repair runs on the first
-    # route's parasitics instead, and the whole block is routed again.
+    # Repair runs on the first route's parasitics, outside an
+    # incremental route, and the whole block is routed again (about two
+    # minutes here).
     tee -variable router_log [list global_route -verbose \
         -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt]
     set repaired_overflow [route_overflow $router_log]
@@ -102,7 +106,8 @@ puts $report "  [size_line]"
 foreach line [slack_lines] { puts $report "  $line" }
 puts $report "  [limit_line]"
 puts $report [format "  antenna nets %d" $antenna_nets]
-puts $report [format "  setup margin %d ps" $flow(grt_setup_margin)]
+puts $report [format "  setup margin %d ps, hold margin %d ps (hold not repaired here)" \
+    $flow(grt_setup_margin) $flow(grt_hold_margin)]
 close $report
 puts [exec cat $build_dir/reports/grt.rpt]
 

@@ -119,6 +119,7 @@ set flow(buffer_limit)       30      ;# percent of instances that repair may add
 
 set flow(route_adjustment)   0.25    ;# M2 to M7 capacity held back
 set flow(grt_setup_margin)   40
+set flow(grt_hold_margin)    5       ;# reported only, see global_route.tcl
 set flow(antenna_rounds)     3
 
 # ------------------------------------------------------------------
@@ -133,6 +134,11 @@ set flow(route_drc_limit)    0
 # Finishing
 # ------------------------------------------------------------------
 
-# Filler only: decap added after routing can break spacing to wires
-set flow(fillers)            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler only: decap added after routing can break spacing to wires.
+# Each flavour has its own, since the implant layer differs.
+set flow(fillers) {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set flow(empty_gds_cells)    {fakeram.*}

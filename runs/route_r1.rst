@@ -128,29 +128,87 @@ stages report it.
 =================
 
 Detailed routing on 8 threads left 16,480 violations after its first pass
-(about 80 minutes), 2,895 after the first optimization iteration, 2,050
-after the second and 145 after the third. The stage's two-hour time limit
-stopped it early in the fourth iteration, so the run has no routed
-database, fill, GDS or sign-off run::
+(27 minutes), 2,895 after the first optimization iteration, 2,050 after
+the second and 145 after the third. A two-hour time limit on the run
+stopped it early in the fourth iteration::
 
     [INFO DRT-0199]   Number of violations = 145.
     [INFO DRT-0195] Start 4th optimization iteration.
     rc=124 7202 s
 
 Most markers of the first pass were M2 end-of-line and short violations at
-pin access. The next run holds back more of the lower layers in global
-routing, and the hold buffers of section 4 add to the crowding there.
+pin access.
 
-7. Not Closed
+=============== ===== ===== ===== ===== ===== =====
+Marker          M2    M3    M4    M5    M6    Vias
+=============== ===== ===== ===== ===== ===== =====
+End-of-line     6,057 754   632   56    4     0
+Short           1,622 384   368   62    112   101
+Spacing         461   876   454   81    17    385
+=============== ===== ===== ===== ===== ===== =====
+
+A global route that held back 50% of M2 and 35% of M3, in place of 25%,
+was still removing overflow after 21 extra rounds (eight minutes) and was
+stopped. The adjustment stays at 25%.
+
+7. Second Route
+===============
+
+The global route of section 5 ran without constraints, so the router
+found no clock nets and routed the clock tree on M2 to M7 as signal nets.
+The constraints are now read before the route, and the 1,094 clock nets
+stay on M4 to M7. With the same placement, setup after global route rose
+from 26.3 to 40.6 ps.
+
+::
+
+    [INFO GRT-0019] Found 1094 clock nets.
+    Final
+      slow  wns      40.6  tns         0.0  whs      -3.1  ths        -5.5 ps
+      fast  wns     283.2  tns         0.0  whs     -18.8  ths     -1035.8 ps
+
+Detailed routing then converged in 2 h 8 min, with no limit on the run::
+
+    [INFO DRT-0199]   Number of violations = 16905.
+    [INFO DRT-0199]   Number of violations = 2545.
+    [INFO DRT-0199]   Number of violations = 1916.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Finishing placed 329,123 fillers and streamed the GDS. Its cut shapes
+match the database on V2 to V8, and V1 carries 131,007 more from the cell
+layouts. The timing below is extracted with OpenRCX and read at both
+corners with the flow constraints.
+
+================================ ============ ============
+Figure                           SS           FF
+================================ ============ ============
+WNS                              10.7 ps      280.1 ps
+Worst hold slack                 -7.8 ps      -22.3 ps
+Total hold slack                 -17.0 ps     -1,519.9 ps
+``clk`` latency, early to late   234-401 ps   143-260 ps
+================================ ============ ============
+
+To see the stream check fail, the same database was streamed with the
+platform's own technology file, whose relative LEF path does not resolve
+from the build folder. KLayout warned about each via and the stage
+stopped. With the warnings passed over, the cut count check stopped it
+too::
+
+    cut layer V2  database   336509  GDS    37092
+    ERROR: the GDS lacks vias on V3, V1, V2, V4, V5, V6
+
+8. Not Closed
 =============
 
-- Hold at FF after global route is -28.0 ps (THS -1.29 ns). The next run
-  needs a hold repair that converges after routing, or more margin at the
-  tree.
-- Setup at global route is 26.3 ps, below the stated 40 ps margin.
-- Detailed routing did not finish within the stage's two-hour limit.
-- 119 slew limits are still missed after global route. The nets were not
-  examined.
+- Hold after routing is -22.3 ps at FF (THS -1.52 ns). Hold repair after
+  the clock tree needs to converge, or the tree needs more hold margin.
+- Setup after routing is 10.7 ps at SS, below the margin of every stage.
+- The ``clk`` latency spread of 167 ps at SS (117 ps at FF), early to late
+  with derates and SRAM clock pins included, is above the stated skew
+  limits of 100 and 70 ps. The latest pin is
+  ``u_index_buffer/u_sram_0/u_macro/clk``.
+- 219 slew limits are missed after routing. The nets were not examined.
 - ``presetn`` reaches ``pready`` through the APB synchronizer's bypass with
   no register between them, and the shift mode gives each port 5 ns of
   its 10 ns period. The path cannot meet that budget and must be settled in
@@ -158,3 +216,4 @@ routing, and the hold buffers of section 4 add to the crowding there.
 - In the shift mode ``rst_n`` has a hold check through the same bypass,
   which the flow constraints do not repair, because the functional
   constraints set ``rst_n`` false for hold.
+- No sign-off run was made on this layout.

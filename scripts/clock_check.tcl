@@ -8,7 +8,8 @@ source [file join [file dirname [file normalize [info script]]] .. flow common.t
 # Limits
 # ------------------------------------------------------------------
 
-# Largest insertion delay and skew in ps, per clock and corner
+# Largest insertion delay and skew in ps, per clock and corner, as the
+# specification's clock tree limits give them
 set limits {
     clk  slow {insertion 450 skew 100}
     clk  fast {insertion 300 skew 70}
@@ -63,8 +64,9 @@ unset_timing_derate
 # Measure
 # ------------------------------------------------------------------
 
-# Latency over the clock's sinks, rising edge, from the latency report:
-# the smallest, the largest and their difference
+# Rising-edge latency over the clock's register and SRAM clock pins,
+# from the latency report: the earliest early arrival, the latest late
+# arrival, their difference, and the two sinks
 proc tree_figures {clock corner} {
     tee -quiet -variable text [list report_clock_latency -clocks $clock -scenes $corner -digits 1]
     set block [lindex [regexp -inline {rise -> rise\n(.*?)\n\n} "$text\n\n"] 1]
@@ -72,22 +74,24 @@ proc tree_figures {clock corner} {
         || ![regexp -line {^\s*(-?[0-9.]+)\s+skew\s*$} $block -> skew]} {
         flow_fail "no latency figures for $clock at $corner in:\n$text"
     }
-    set late [lindex [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+network latency\s+(\S+)\s*$} $block] end]
-    return [list $low $high $skew $late]
+    set sinks [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+network latency\s+(\S+)\s*$} $block]
+    return [list $low $high $skew [lindex $sinks 2] [lindex $sinks end]]
 }
 
 set failed {}
-puts [format "%-6s %-5s %-5s %10s %10s %10s %10s  %s" "" clock corner "min ps" "max ps" "skew ps" "limits" "latest sink"]
+puts [format "%-6s %-5s %-5s %10s %10s %10s %11s" "" clock corner "min ps" "max ps" "skew ps" "limits ps"]
 foreach {clock corner limit} $limits {
-    lassign [tree_figures $clock $corner] low high skew late
+    lassign [tree_figures $clock $corner] low high skew early late
     set insertion_limit [dict get $limit insertion]
     set skew_limit [dict get $limit skew]
     set bad {}
     if {$high > $insertion_limit} { lappend bad insertion }
     if {$skew > $skew_limit} { lappend bad skew }
     set verdict [expr {[llength $bad] ? "FAIL" : "PASS"}]
-    puts [format "%-6s %-5s %-5s %10.1f %10.1f %10.1f %4d / %-4d  %s" $verdict $clock $corner \
-        $low $high $skew $insertion_limit $skew_limit $late]
+    puts [format "%-6s %-5s %-5s %10.1f %10.1f %10.1f %5d / %d" $verdict $clock $corner \
+        $low $high $skew $insertion_limit $skew_limit]
+    puts "       earliest $early"
+    puts "       latest   $late"
     if {[llength $bad]} { lappend failed "$clock $corner [join $bad { and }]" }
 }
 

@@ -6,13 +6,14 @@
 import argparse
 import re
 import sys
+import textwrap
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 # A layer with less of the routed wire than this is not fitted, and
 # keeps the value it had, because a few nets cannot pin down its
 # coefficient.
-MIN_SHARE = 0.01
+MIN_SHARE = 0.005
 
 
 class Nets:
@@ -73,43 +74,58 @@ class Nets:
 # Least squares
 # ------------------------------------------------------------------
 
-def solve(matrix, vector):
-    size = len(vector)
-    rows = [matrix[i][:] + [vector[i]] for i in range(size)]
+def invert(matrix):
+    size = len(matrix)
+    rows = [matrix[i][:] + [1.0 if i == j else 0.0 for j in range(size)] for i in range(size)]
     for column in range(size):
         pivot = max(range(column, size), key=lambda i: abs(rows[i][column]))
         if abs(rows[pivot][column]) < 1e-12:
             sys.exit("the fit is singular: a fitted layer carries no wire")
         rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = rows[column][column]
+        rows[column] = [value / scale for value in rows[column]]
         for i in range(size):
-            if i != column:
-                factor = rows[i][column] / rows[column][column]
-                for j in range(column, size + 1):
-                    rows[i][j] -= factor * rows[column][j]
-    return [rows[i][size] / rows[i][i] for i in range(size)]
+            if i != column and rows[i][column]:
+                factor = rows[i][column]
+                rows[i] = [a - factor * b for a, b in zip(rows[i], rows[column])]
+    return [row[size:] for row in rows]
 
 
+# A net strays from the per-layer model by more the longer it is, so
+# each net is weighted by the inverse of its routed length, which also
+# keeps each layer's total. Unweighted, the few long nets set the
+# coefficients, and M5 came out 10% under its single-layer nets.
 def least_squares(samples, layers):
-    """Coefficients per layer without intercept, and R squared."""
+    """Coefficients per layer without intercept, their standard errors
+    and R squared."""
     size = len(layers)
     normal = [[0.0] * size for _ in range(size)]
     right = [0.0] * size
+    weighted = []
     for lengths, target in samples:
         x = [lengths[layer] for layer in layers]
+        weight = 1.0 / sum(x)
+        weighted.append((x, target, weight))
         for i in range(size):
             if x[i]:
-                right[i] += x[i] * target
+                right[i] += weight * x[i] * target
                 for j in range(size):
-                    normal[i][j] += x[i] * x[j]
-    coefficients = solve(normal, right)
-    mean = sum(target for _, target in samples) / len(samples)
+                    normal[i][j] += weight * x[i] * x[j]
+    inverse = invert(normal)
+    coefficients = [sum(inverse[i][j] * right[j] for j in range(size)) for i in range(size)]
+
+    total_weight = sum(weight for _, _, weight in weighted)
+    mean = sum(weight * target for _, target, weight in weighted) / total_weight
     residual = 0.0
     spread = 0.0
-    for lengths, target in samples:
-        predicted = sum(c * lengths[layer] for c, layer in zip(coefficients, layers))
-        residual += (target - predicted) ** 2
-        spread += (target - mean) ** 2
-    return dict(zip(layers, coefficients)), 1.0 - residual / spread if spread else 0.0
+    for x, target, weight in weighted:
+        predicted = sum(c * length for c, length in zip(coefficients, x))
+        residual += weight * (target - predicted) ** 2
+        spread += weight * (target - mean) ** 2
+    variance = residual / max(len(weighted) - size, 1)
+    errors = [(variance * inverse[i][i]) ** 0.5 for i in range(size)]
+    return (dict(zip(layers, coefficients)), dict(zip(layers, errors)),
+            1.0 - residual / spread if spread else 0.0)
 
 
 def fit(nets, fixed, min_share=MIN_SHARE):
@@ -137,15 +153,18 @@ def fit(nets, fixed, min_share=MIN_SHARE):
             resistance_samples.append((lengths, row["resistance"] - row["via"] - held_r))
         capacitance_samples.append((lengths, row["capacitance"] - held_c))
 
-    resistance, resistance_r2 = least_squares(resistance_samples, fitted)
-    capacitance, capacitance_r2 = least_squares(capacitance_samples, fitted)
+    resistance, resistance_errors, resistance_r2 = least_squares(resistance_samples, fitted)
+    capacitance, capacitance_errors, capacitance_r2 = least_squares(capacitance_samples, fitted)
     values = {layer: fixed[layer] for layer in held}
+    errors = {}
     for layer in fitted:
         if resistance[layer] <= 0 or capacitance[layer] <= 0:
             sys.exit(f"{layer} fits to R {resistance[layer]:.4g} ohm/um, C {capacitance[layer]:.4g} fF/um")
         values[layer] = (resistance[layer], capacitance[layer])
+        errors[layer] = (resistance_errors[layer], capacitance_errors[layer])
     return {
         "values": values,
+        "errors": errors,
         "fitted": fitted,
         "held": held,
         "shares": shares,
@@ -155,14 +174,23 @@ def fit(nets, fixed, min_share=MIN_SHARE):
     }
 
 
-def wire_average(nets, values, kinds):
-    """Length-weighted R and C over the layers that the nets use."""
-    lengths = nets.lengths(kinds)
-    whole = sum(lengths.values())
-    if whole <= 0:
+def wire_average(nets, kind):
+    """Extracted R, vias included, and C of one kind of net over its
+    routed length, for estimates that see neither layers nor vias.
+    """
+    resistance = capacitance = resistance_length = capacitance_length = 0.0
+    for row in nets.rows:
+        if row["type"] != kind:
+            continue
+        length = sum(row["lengths"][layer] for layer in nets.layers)
+        if row["resistance"] > 0:
+            resistance += row["resistance"]
+            resistance_length += length
+        capacitance += row["capacitance"]
+        capacitance_length += length
+    if not resistance_length or not capacitance_length:
         return None
-    return (sum(values[layer][0] * lengths[layer] for layer in nets.layers) / whole,
-            sum(values[layer][1] * lengths[layer] for layer in nets.layers) / whole)
+    return resistance / resistance_length, capacitance / capacitance_length
 
 
 # ------------------------------------------------------------------
@@ -186,19 +214,20 @@ def read_rc_file(path):
 def write_layer_rc(path, nets, result, averages, vias, database):
     resistance_unit = nets.resistance_unit
     capacitance_unit = nets.capacitance_unit / 1e-15
-    kept = ", ".join(result["held"])
+    note = (f"Written by make layer-rc, never by hand. Resistance in the Liberty units per um "
+            f"(kohm/um) and capacitance in fF/um. Fitted over {result['nets']:,} routed nets, "
+            f"R squared {result['resistance_r2']:.3f} for resistance and "
+            f"{result['capacitance_r2']:.3f} for capacitance.")
+    if result["held"]:
+        kept = " and ".join(result["held"])
+        verbs = ("carries", "keeps") if len(result["held"]) == 1 else ("carry", "keep")
+        note += f" {kept} {verbs[0]} too little wire to fit and {verbs[1]} the platform's values."
     lines = [
         "# ------------------------------------------------------------------",
         f"# {path.split('/')[-1]}    Generated by scripts/correlate_rc.py from {database}",
         "# ------------------------------------------------------------------",
         "#",
-        "# Written by make layer-rc, never by hand. Resistance in the Liberty",
-        "# units per um (kohm/um) and capacitance in fF/um. Fitted over",
-        f"# {result['nets']:,} routed nets, R squared {result['resistance_r2']:.3f} for resistance",
-        f"# and {result['capacitance_r2']:.3f} for capacitance.",
-    ]
-    if kept:
-        lines.append(f"# {kept} carry too little wire to fit and keep the platform's values.")
+    ] + ["# " + line for line in textwrap.wrap(note, 68)]
     lines += [
         "",
         "# ------------------------------------------------------------------",
@@ -216,7 +245,8 @@ def write_layer_rc(path, nets, result, averages, vias, database):
         "# Wire averages",
         "# ------------------------------------------------------------------",
         "",
-        "# Layer values weighted by each kind of net's routed length",
+        "# Each kind of net's extracted R, vias included, and C over its",
+        "# routed length",
     ]
     for kind in ("signal", "clock"):
         r, c = averages[kind]
@@ -249,7 +279,7 @@ def main():
     result = fit(nets, fixed)
     averages = {}
     for kind in ("signal", "clock"):
-        averages[kind] = wire_average(nets, result["values"], (kind,))
+        averages[kind] = wire_average(nets, kind)
         if averages[kind] is None:
             sys.exit(f"no routed {kind} nets")
 
