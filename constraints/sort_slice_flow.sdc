@@ -3,7 +3,16 @@
 # ------------------------------------------------------------------
 #
 # Times in ps, capacitance in fF.
+#
+# These constraints steer repair in the flow and are not read by
+# sign-off. Each exception below stands for a path that the shift mode
+# times at its own 10 ns period, with scan_en and test_mode held there
+# by case analysis: sign-off's shift mode checks what the exceptions
+# relax here.
 
+# The functional constraints keep the hold check from the reset pins,
+# see below.
+set ::flow_bypass_hold 1
 source [file join [file dirname [file normalize [info script]]] sort_slice_func.sdc]
 
 # ------------------------------------------------------------------
@@ -30,11 +39,10 @@ unset_case_analysis [get_ports test_mode]
 # the shift period in place of the one-period bound of its first stage.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 
-# Through the APB synchronizer's bypass, presetn reaches pready with no
-# register between. The shift mode gives each port half of its 10 ns
-# period, which leaves this path no time at all, and repair can't help
-# it. It is left to the shift mode, where it must be settled.
-set_false_path -setup -from [get_ports presetn] -to [get_ports pready]
+# The same holds for presetn. Both pins keep their hold check here,
+# which the functional constraints leave out in the functional mode
+# alone: in the shift mode the bypass makes them data paths into every
+# reset register.
 
 # test_mode is held in every mode and never switches while a clock
 # runs, so no path from it needs a setup check. Its hold paths stay.

@@ -126,14 +126,26 @@ set_output_delay {*}$apb -min 0    [get_ports {scan_out[7]}]
 # rst_n is asynchronous at the pin and reaches only the first stage of
 # its reset synchronizer, so it keeps a one-period bound and no hold.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n hold: an asynchronous edge has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n]
+# rst_n hold: an asynchronous edge has no hold relation to clk. The
+# flow's repair constraints set ::flow_bypass_hold to keep the check:
+# with test_mode free there, rst_n also reaches the reset registers
+# through the synchronizer's bypass, a path of the shift mode whose hold
+# the shift mode checks.
+if {![info exists ::flow_bypass_hold]} {
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # presetn is asynchronous at the pin and reaches only the first stage
 # of its reset synchronizer, so it keeps a one-period bound and no hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-# presetn hold: an asynchronous edge has no hold relation to pclk.
-set_false_path -hold -from [get_ports presetn]
+# presetn hold: an asynchronous edge has no hold relation to pclk. The
+# flow's repair constraints set ::flow_bypass_hold to keep the check:
+# with test_mode free there, presetn also reaches the reset registers
+# through the synchronizer's bypass, a path of the shift mode whose hold
+# the shift mode checks.
+if {![info exists ::flow_bypass_hold]} {
+    set_false_path -hold -from [get_ports presetn]
+}
 
 # ------------------------------------------------------------------
 # Clock domain crossings

@@ -152,3 +152,40 @@ Testbench runs are named by their ``+test=`` argument.
        as one transfer, and ``CONFIG_BUSY`` falls when the core holds it.
      - Testbench run ``config`` (batches started at offsets around a write
        that changes both fields take the old pair or the new one)
+
+2. Findings from Layout Runs
+============================
+
+Timing of the first routed block found faults that the plan review did not.
+Each is given as above, with the run that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - LR-1
+     - In ``shift``, ``presetn`` reached ``pready`` through the APB reset
+       synchronizer's bypass with no register between. Each port has half
+       of the 10 ns period there, so the path had no time at all (run R1,
+       global route).
+     - Medium
+     - ``pready`` comes from the synchronizer's second stage in every mode,
+       which equals the functional behaviour. The reset registers keep the
+       bypass.
+     - Testbench run ``reset_width`` (``pready`` in test mode two ``pclk``
+       edges after each edge of ``presetn``); the ``shift`` mode of the
+       sign-off run
+   * - LR-2
+     - In ``shift``, ``rst_n`` and ``presetn`` reach every reset register
+       through the bypass, a data path with a hold check. The repair
+       constraints carried the functional mode's hold exception on both
+       pins, so the flow never repaired that hold (run R1).
+     - Low
+     - The repair constraints keep the hold check on both pins; the
+       functional mode alone leaves it out.
+     - The ``shift`` mode of the sign-off run

@@ -448,7 +448,10 @@ Scan is full. After the floorplan an odb script swaps every ``DFFHQN`` for
 location: seven on ``clk``, balanced within 5%, and one on ``pclk``. ``SDFH``
 has only QN, so chains invert between flip-flops. Clock gates take
 ``scan_en`` on SE. In ``test_mode`` the reset synchronizers pass ``rst_n`` and
-``presetn`` straight through. No chain ends on a synchronizer's first stage.
+``presetn`` straight through to the reset registers. ``pready`` comes from the
+APB reset synchronizer's second stage in every mode, so that no path runs
+from pin to pin in ``shift``, where each port has half the period. No chain
+ends on a synchronizer's first stage.
 
 10. Technology View
 ===================

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------

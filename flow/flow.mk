@@ -40,7 +40,8 @@ stitch_hash    := $(call flow_hash,$(wildcard flow/stitch.tcl) flow/common.tcl f
 cts_hash       := $(call flow_hash,flow/cts.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(stitch_hash) $(FLOW_THREADS))
 grt_hash       := $(call flow_hash,flow/global_route.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(cts_hash) $(FLOW_THREADS))
 route_hash     := $(call flow_hash,flow/detail_route.tcl flow/common.tcl flow/settings.tcl,$(grt_hash))
-final_hash     := $(call flow_hash,flow/final.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(route_hash))
+eco_hash       := $(call flow_hash,flow/eco.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(route_hash))
+final_hash     := $(call flow_hash,flow/final.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(eco_hash))
 
 platform_stamp  := $(flow_stamps)/platform.$(platform_hash)
 synth_stamp     := $(flow_stamps)/synth.$(synth_hash)
@@ -52,6 +53,7 @@ stitch_stamp    := $(flow_stamps)/stitch.$(stitch_hash)
 cts_stamp       := $(flow_stamps)/cts.$(cts_hash)
 grt_stamp       := $(flow_stamps)/grt.$(grt_hash)
 route_stamp     := $(flow_stamps)/route.$(route_hash)
+eco_stamp       := $(flow_stamps)/eco.$(eco_hash)
 final_stamp     := $(flow_stamps)/final.$(final_hash)
 
 # Runs one stage, keeps its log and its time, and shows the log's end
@@ -65,7 +67,7 @@ define flow_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(flow_build)/reports/times.txt
 endef
 
-.PHONY: platform synth floorplan pdn scan place stitch cts grt route final place-check slvt-check check-floorplan check-floorplan-fails
+.PHONY: platform synth floorplan pdn scan place stitch cts grt route eco final place-check slvt-check check-floorplan check-floorplan-fails
 
 platform:  $(platform_stamp)
 synth:     $(synth_stamp)
@@ -77,6 +79,7 @@ stitch:    $(stitch_stamp)
 cts:       $(cts_stamp)
 grt:       $(grt_stamp)
 route:     $(route_stamp)
+eco:       $(eco_stamp)
 final:     $(final_stamp)
 
 # ------------------------------------------------------------------
@@ -156,7 +159,12 @@ $(route_stamp): | $(grt_stamp)
 	$(call flow_run,route,$(flow_openroad) $(flow_root)/flow/detail_route.tcl)
 	@touch $@
 
-$(final_stamp): | $(route_stamp)
+# Repair on the extracted routed block, 5_route.odb to 5_eco.odb
+$(eco_stamp): | $(route_stamp)
+	$(call flow_run,eco,$(flow_openroad) $(flow_root)/flow/eco.tcl)
+	@touch $@
+
+$(final_stamp): | $(eco_stamp)
 	$(call flow_run,final,$(flow_openroad) $(flow_root)/flow/final.tcl)
 	@touch $@
 

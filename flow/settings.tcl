@@ -131,6 +131,19 @@ set flow(route_iterations)   64
 set flow(route_drc_limit)    0
 
 # ------------------------------------------------------------------
+# Repair on the routed block
+# ------------------------------------------------------------------
+
+# Timing is repaired once more on the OpenRCX extraction of the routed
+# block, and only the touched nets are routed again. Hold moves by
+# about 20 ps from the global route to the extraction (run R1), which
+# no earlier stage can foresee net by net.
+set flow(eco_setup_margin)   5
+set flow(eco_hold_margin)    5
+set flow(eco_buffer_limit)   3       ;# percent of instances
+set flow(eco_route_rounds)   3       ;# detailed routes, each after a pin-access failure
+
+# ------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------
 

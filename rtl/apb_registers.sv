@@ -10,6 +10,7 @@ module apb_registers
     // APB side
     input  logic        pclk,
     input  logic        apb_reset,
+    input  logic        apb_released,
     input  logic        core_reset_pclk,
     // paddr[1:0] and the reserved pwdata bits are ignored
     /* verilator lint_off UNUSEDSIGNAL */
@@ -124,7 +125,11 @@ module apb_registers
         prdata  <= read_data;
     end
 
-    assign pready = !apb_reset;
+    // pready is the APB reset synchronizer's second stage, which equals
+    // !apb_reset outside test mode. In test mode apb_reset follows presetn
+    // through the bypass, and pready from it would be a path from pin to
+    // pin that the shift budgets of 5 ns in and 5 ns out cannot carry.
+    assign pready = apb_released;
 
     // ------------------------------------------------------------------
     // CONFIG register

@@ -71,6 +71,7 @@ module sort_slice #(
 
     logic core_reset;
     logic apb_reset;
+    logic apb_released;
     logic core_reset_pclk;
     logic apb_reset_clk;
 
@@ -78,28 +79,32 @@ module sort_slice #(
         .clk        (clk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
-        .reset      (core_reset)
+        .reset      (core_reset),
+        .released   ()
     );
 
     reset_sync u_apb_reset_sync (
         .clk        (pclk),
         .reset_n_in (presetn),
         .test_mode  (test_mode),
-        .reset      (apb_reset)
+        .reset      (apb_reset),
+        .released   (apb_released)
     );
 
     reset_sync u_core_reset_to_apb (
         .clk        (pclk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
-        .reset      (core_reset_pclk)
+        .reset      (core_reset_pclk),
+        .released   ()
     );
 
     reset_sync u_apb_reset_to_core (
         .clk        (clk),
         .reset_n_in (presetn),
         .test_mode  (test_mode),
-        .reset      (apb_reset_clk)
+        .reset      (apb_reset_clk),
+        .released   ()
     );
 
     // ------------------------------------------------------------------
@@ -302,6 +307,7 @@ module sort_slice #(
     ) u_apb_registers (
         .pclk               (pclk),
         .apb_reset          (apb_reset),
+        .apb_released       (apb_released),
         .core_reset_pclk    (core_reset_pclk),
         .paddr              (paddr),
         .psel               (psel),

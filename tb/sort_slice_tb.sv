@@ -1786,24 +1786,30 @@ module sort_slice_tb;
             report_watch = 1'b1;
         end
 
-        // In test mode presetn bypasses its synchronizers (Sort Slice
-        // Specification, section 9), so pready follows the pin between two
-        // pclk edges. Test mode stays on until the synchronizers have seen
-        // the pin high, so that leaving it asserts no second reset.
+        // In test mode presetn bypasses its synchronizers to the reset
+        // registers, and pready still comes from the second synchronizer
+        // stage (Sort Slice Specification, section 9): low from the second
+        // pclk edge after the pin falls, high from the second after it
+        // rises, never later. Test mode stays on until the synchronizers
+        // have seen the pin high, so that leaving it asserts no second reset.
         report_watch = 1'b0;
         wait (!apb_owned);
         @(negedge pclk);
         test_mode = 1'b1;
         #(pclk_period / 4.0 * 1ns);
         presetn = 1'b0;
+        repeat (2)
+            @(posedge pclk);
         #(1ns);
         if (pready !== 1'b0)
-            fail("pready not low with presetn low in test mode");
+            fail("pready not low two pclk edges after presetn fell in test mode");
         #(minimum_reset_ns() * 1ns);
         presetn = 1'b1;
+        repeat (2)
+            @(posedge pclk);
         #(1ns);
         if (pready !== 1'b1)
-            fail("pready not high with presetn high in test mode");
+            fail("pready not high two pclk edges after presetn rose in test mode");
         repeat (3)
             @(negedge pclk);
         test_mode = 1'b0;
