@@ -62,6 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=merge",
       "+test=ties",
       "+test=sizes",
       "+test=stalls",

@@ -209,6 +209,12 @@ Lanes without keep carry zero data and a zero tie bit. ``gather_last`` is set
 on the last beat of each column. Batches leave in the order in which their
 first run records were accepted.
 
+Once the core has left reset, ``gather_data``, ``gather_keep``, ``gather_tie``
+and ``gather_last`` change only on a rising edge of ``clk`` after which
+``gather_valid`` is high. While ``gather_valid`` is low they hold the last beat,
+or the values left by the core reset, so the 256-bit bus does not toggle
+between beats.
+
 2.6 Rate and latency
 --------------------
 

@@ -367,6 +367,19 @@ cycles) are shorter, so the gather sets the rate.
 The testbench's workload run measures the figure ``batch_cycles``, defined in
 the Sort Slice Interface, section 2.6. The limit is 1,300 cycles.
 
+With one column the gather needs about a quarter of the workload's 816
+cycles, so the ingest and the merge set the rate. Each takes 512 cycles for
+512 records. The merge keeps one record a cycle even when a batch is a
+single run, because each SRAM refills a leaf in every cycle and the run
+alternates between the two SRAMs of its half (section 2.3). The testbench's
+merge run measures ``merge_cycles``, the longest interval in ``clk`` cycles
+between the last beats of consecutive batches, over six steady-state batches
+of 512 records in one run with one column. The limit is 600 cycles, which
+allows for the tree's fill and the handover of each half. The run measured
+530 cycles, and 522 to 528 with eight other seeds. With one SRAM refilling a
+leaf only once its queue was empty, it measured 1,025 cycles, so the loss of
+one SRAM's refill rate exceeds the limit.
+
 7. Floorplan
 ============
 
@@ -469,7 +482,7 @@ it gives the flip-flops and clock buffers.
 --------------
 
 The self-checking top-level testbench is written from the Sort Slice
-Interface by an author who did not write the RTL. It has eleven runs, named
+Interface by an author who did not write the RTL. It has twelve runs, named
 by their ``+test=`` argument, and the design review table gives the run that
 covers each finding. The runs and their cases are listed below.
 
@@ -479,6 +492,8 @@ Run           Cases
 workload      Ten full batches of random keys without ties, with sources
               always valid and the sink always ready, which give
               ``batch_cycles``
+merge         Eight batches of 512 records, each sent as one run with one
+              column, under the same traffic, which give ``merge_cycles``
 ties          Long groups, groups of two to eight with equal and close
               suffixes, and two batches in flight whose tie groups lie on the
               same rows with inverted suffixes, so that an answer from the
@@ -507,12 +522,13 @@ errors        Access errors, row and framing errors, unmatched responses and
 ============= ===============================================================
 
 Every run checks that each low pulse the testbench drives on ``rst_n`` and
-``presetn`` lasts at least eight ``clk`` and four ``pclk`` cycles. A batch
-that starts while a CONFIG write is in flight can take either pair, so its
-first records are sent as a whole batch of the smaller size, and a report
-for that batch shows that the smaller pair was bound. Any other outcome,
-including a batch with one old and one new field, fails on the gathered
-output.
+``presetn`` lasts at least eight ``clk`` and four ``pclk`` cycles, and that
+the gathered output holds its data and sideband while ``gather_valid`` is
+low (Sort Slice Interface, section 2.5). A batch that starts while a CONFIG
+write is in flight can take either pair, so its first records are sent as a
+whole batch of the smaller size, and a report for that batch shows that the
+smaller pair was bound. Any other outcome, including a batch with one old
+and one new field, fails on the gathered output.
 
 11.2 Models
 -----------

@@ -44,6 +44,7 @@ R1    Detailed route, 2 h limit     detailed  -          -         -         -  
 - Runs P2 to P4: place_p2.rst
 - Runs M1 and M2: mutants_m1.rst
 - Run M3: mutants_m2.rst
+- Run M4: mutants_m4.rst
 - Run C1: coverage_c1.rst
 - Run SC1: scan_sc1.rst
 - Run R1: route_r1.rst

@@ -37,6 +37,7 @@ module sort_slice_tb;
     localparam int DEFAULT_COLUMNS    = 4;
     localparam int DELIVERED_FAN_IN   = 4;
     localparam int BATCH_CYCLES_LIMIT = 1300;
+    localparam int MERGE_CYCLES_LIMIT = 600;
     localparam int LATENCY_LIMIT      = 12;
     localparam int ERROR_LIMIT        = 20;
 
@@ -734,6 +735,15 @@ module sort_slice_tb;
     endfunction
 
     function automatic void sample_gather();
+        // Data and sideband hold while gather_valid is low. The fourth
+        // sample after rst_n rises is the first that follows an edge out
+        // of reset, where the reset no longer clears the sideband.
+        if (!gather_valid && core_high_edges >= 4
+            && (gather_data != held_gather_data || gather_keep != held_gather_keep
+                || gather_tie != held_gather_tie || gather_last != held_gather_last))
+            fail($sformatf("gathered output changed while gather_valid was low: keep %b tie %b last %b data %h",
+                           gather_keep, gather_tie, gather_last, gather_data[63:0]));
+
         if (gather_waiting && (!gather_valid || gather_data != held_gather_data || gather_keep != held_gather_keep
                                || gather_tie != held_gather_tie || gather_last != held_gather_last))
             fail("gathered beat withdrawn or changed before its transfer");
@@ -1262,6 +1272,32 @@ module sort_slice_tb;
         $display("FIGURE batch_cycles %0d", longest);
         if (longest > BATCH_CYCLES_LIMIT)
             fail($sformatf("batch_cycles %0d above %0d", longest, BATCH_CYCLES_LIMIT));
+        if (total_reports == 0)
+            fail("no report was read");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run merge
+    // ------------------------------------------------------------------
+
+    // Each batch is a single run with one column, so the gather idles for
+    // most of a batch and the ingest and the merge set the interval.
+    task automatic test_merge();
+        int longest;
+        set_stalls(0, 0, 0, 0, 100, 0, 0);
+        report_watch = 1'b1;
+        for (int i = 0; i < 8; i++)
+            send(random_batch(DEFAULT_SIZE, 1, 1, 1'b1, 0, 0, 0));
+        wait_drained(30000);
+
+        // Batches 2 to 7 are in steady state
+        longest = 0;
+        for (int i = 2; i <= 7; i++)
+            if (int'(last_beat_cycle[i] - last_beat_cycle[i-1]) > longest)
+                longest = int'(last_beat_cycle[i] - last_beat_cycle[i-1]);
+        $display("MERGE merge_cycles %0d, limit %0d", longest, MERGE_CYCLES_LIMIT);
+        if (longest > MERGE_CYCLES_LIMIT)
+            fail($sformatf("merge_cycles %0d above %0d", longest, MERGE_CYCLES_LIMIT));
         if (total_reports == 0)
             fail("no report was read");
     endtask
@@ -2374,6 +2410,7 @@ module sort_slice_tb;
             "hazards":    time_limit_us = 30;
             "errors":     time_limit_us = 30;
             "workload":   time_limit_us = 40;
+            "merge":      time_limit_us = 30;
             default:      time_limit_us = 60;
         endcase
         void'($value$plusargs("timeout_us=%d", time_limit_us));
@@ -2403,6 +2440,7 @@ module sort_slice_tb;
         // C++ compiler many minutes.
         case (test_name)
             "workload":    fork test_workload();    join
+            "merge":       fork test_merge();       join
             "ties":        fork test_ties();        join
             "sizes":       fork test_sizes();       join
             "stalls":      fork test_stalls();      join

@@ -34,8 +34,9 @@ finished yet, so no GDS and no whole sign-off run exist.
 | Scan shift | 100 MHz, 8 chains | 7 chains of 1,226 or 1,227 on clk, 1 of 119 on pclk; shift simulation passes on the stitched netlist | SC1, R1 |
 | Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | `make xcheck` |
 | Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | testbench workload |
+| Batch interval, 512 rows in one run, 1 column | <= 600 cycles | 530 cycles (merge_cycles) | testbench merge |
 | Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | C1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | M3 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | M4 |
 | Starting utilization | 53% | 52.7% (north-west arm 51.7%, south 53.2%; 60% limit per arm) | P5, floorplan check |
 | SLVT share | <= 28% of instances | 0.0% after synthesis | P5 |
 | Instances | about 48,000 | 39,849 after synthesis, 57,373 after global route with 5,534 taps and 10,242 hold buffers | P5, R1 |
@@ -97,7 +98,7 @@ also needs rumur (Debian package).
 ## Status
 
 The RTL, the testbench, the models and the flow stages through detailed
-routing are in place. The testbench passes all eleven runs on the RTL,
+routing are in place. The testbench passes all twelve runs on the RTL,
 and CI runs coverage and the mutants. The first back-end run (R1) closed
 setup after the clock tree and the global route, but hold after global
 route is -28 ps at FF, and detailed routing had not finished when it was
