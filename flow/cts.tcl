@@ -108,6 +108,191 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/sort_slice_flow.sdc
 
+# ------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------
+
+# Chains were stitched by placement, so neighbours often sit on branches
+# whose clocks differ by up to 180 ps, and hold repair then buffered
+# most scan connections (10,412 buffers in run R2). Each chain keeps its
+# flip-flops but now visits them leaf by leaf, from the latest clock to
+# the earliest, so that no scan connection runs to a later clock by
+# more than the spread between neighbouring leaves. Among the next few
+# leaves by arrival, the nearest is taken, to keep the wires short.
+set leaf_window 4
+
+proc chain_order {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set names {}
+    while 1 {
+        set next ""
+        set ends 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getName] eq "scan_out_buffer_$chain"} { incr ends }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                if {$next ne ""} { flow_fail "net [$net getName] drives two scan inputs" }
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            if {!$ends} { flow_fail "chain $chain breaks at net [$net getName]" }
+            return $names
+        }
+        lappend names [$next getName]
+        if {[llength $names] > 100000} { flow_fail "chain $chain loops" }
+        set net [[$next findITerm QN] getNet]
+    }
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set reordered {}
+set leaf_moves {}
+# Clock arrivals are read from the timer, which must be up to date
+sta::worst_slack -max
+foreach chain {0 1 2 3 4 5 6 7} {
+    set clock [expr {$chain == 7 ? "pclk" : "clk"}]
+    set names [chain_order $chain]
+
+    # Units of one flip-flop, or a synchronizer's two stages in order
+    set units {}
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set name [lindex $names $index]
+        if {[regexp {(^|/)stage1(\$[^/]*)?$} $name]} {
+            set partner [lindex $names [incr index]]
+            if {$partner eq ""} { flow_fail "chain $chain ends on the first stage $name" }
+            lappend units [list $name $partner]
+        } else {
+            lappend units [list $name]
+        }
+    }
+
+    # Leaves with their units, latest arrival first
+    set leaves {}
+    foreach unit $units {
+        set inst [$block findInst [lindex $unit 0]]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        dict lappend leaves $leaf $unit
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+        set inst [$block findInst [lindex $members 0 0]]
+        set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+        set arrival [dict get [::clock_arrival::at_vertex $vertex rise] $clock slow]
+        set x 0
+        set y 0
+        foreach unit $members {
+            lassign [inst_center [$block findInst [lindex $unit 0]]] unit_x unit_y
+            incr x $unit_x
+            incr y $unit_y
+        }
+        set count [llength $members]
+        lappend ranked [list $leaf [sta::time_sta_ui $arrival] [expr {$x / $count}] [expr {$y / $count}]]
+    }
+    set ranked [lsort -real -decreasing -index 1 $ranked]
+
+    # Nearest of the next leaves, then nearest unit inside the leaf
+    set order {}
+    set box [lindex [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBoxes] 0]
+    set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    while {[llength $ranked]} {
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < min($leaf_window, [llength $ranked])} {incr index} {
+            lassign [lindex $ranked $index] leaf arrival x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set leaf [lindex $ranked $best 0]
+        set ranked [lreplace $ranked $best $best]
+        set members [dict get $leaves $leaf]
+        while {[llength $members]} {
+            set pick 0
+            set pick_distance -1
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                lassign [inst_center [$block findInst [lindex $members $index 0]]] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$pick_distance < 0 || $distance < $pick_distance} {
+                    set pick $index
+                    set pick_distance $distance
+                }
+            }
+            set unit [lindex $members $pick]
+            set members [lreplace $members $pick $pick]
+            lappend order {*}$unit
+            set here [inst_center [$block findInst [lindex $unit end]]]
+        }
+    }
+    if {[lsort $order] ne [lsort $names]} { flow_fail "chain $chain lost flip-flops in the new order" }
+
+    # Scan inputs onto the new predecessors, scan_out onto the new last
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach name $order {
+        set inst [$block findInst $name]
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    set location [[$block findInst [lindex $order end]] getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    dict set reordered $chain [list $clock $order]
+    lappend leaf_moves $chain [dict size $leaves]
+}
+detailed_placement
+
+# The chain report and order file of the stitch, rewritten for the
+# shift simulation
+proc scan_hops {order} {
+    set block [ord::get_db_block]
+    set hops 0.0
+    set longest 0.0
+    set previous ""
+    foreach name $order {
+        set here [inst_center [$block findInst $name]]
+        if {$previous ne ""} {
+            set hop [microns [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]]
+            set hops [expr {$hops + $hop}]
+            set longest [expr {max($longest, $hop)}]
+        }
+        set previous $here
+    }
+    return [list $hops $longest]
+}
+set chain_report [open $build_dir/reports/scan_chains.rpt w]
+puts $chain_report [format "%-6s %-5s %7s %10s %10s %9s %9s  %-s  %-s" \
+    chain clock length hops_um longest_um in_um out_um first last]
+set order_file [open $build_dir/reports/scan_chains.order w]
+set total_hops 0.0
+dict for {chain entry} $reordered {
+    lassign $entry clock order
+    lassign [scan_hops $order] hops longest
+    set total_hops [expr {$total_hops + $hops}]
+    puts $chain_report [format "%-6d %-5s %7d %10.1f %10.1f %9s %9s  %s  %s" \
+        $chain $clock [llength $order] $hops $longest - - [lindex $order 0] [lindex $order end]]
+    set position 0
+    foreach name $order { puts $order_file "$chain [incr position] $name" }
+}
+puts $chain_report [format "%-44s %8.1f um" "hops between flip-flops" $total_hops]
+puts $chain_report [format "%-44s %8s" "leaves per chain" [join [lmap {chain count} $leaf_moves {set count}] " "]]
+close $chain_report
+close $order_file
+puts [exec cat $build_dir/reports/scan_chains.rpt]
+estimate_parasitics -placement
+
 # Placement was repaired with scan_en and test_mode held constant, so
 # their nets still drive every scan flip-flop and clock gate unbuffered.
 # Free, they would start from slews of tens of nanoseconds.
