@@ -458,7 +458,10 @@ Clock    Insertion at SS    Skew at SS     Insertion at FF    Skew at FF
 
 Scan is full. After the floorplan an odb script swaps every ``DFFHQN`` for
 ``SDFH``, and after global placement a second script stitches eight chains by
-location: seven on ``clk``, balanced within 5%, and one on ``pclk``. ``SDFH``
+location: seven on ``clk``, balanced within 5%, and one on ``pclk``. Once the
+clock tree is built, each chain keeps its flip-flops and ports but visits
+them by clock leaf, from the latest arrival to the earliest, so that few scan
+connections need hold buffers. ``SDFH``
 has only QN, so chains invert between flip-flops. Clock gates take
 ``scan_en`` on SE. In ``test_mode`` the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through to the reset registers. ``pready`` comes from the
@@ -574,7 +577,13 @@ reorder slot is occupied          for 64 cycles within a 512-row batch
 ----------------
 
 The flow through global placement runs in CI and is judged by the placed
-slack, the congestion estimate and the layout picture. The runs that
+slack, the congestion estimate and the layout picture. The later stages
+are the clock tree with setup and hold repair at SS and FF, global route
+with setup repair, detailed route, the OpenRCX extraction of the routed
+block with its timing at both corners, and fill with the GDS. Repair on the
+extracted block is held back, because its incremental detailed route
+rerouted the whole block. Each stage saves its database and is run again only when its scripts,
+settings or inputs change. The runs that
 changed the design are recorded in the run folder. The first placement put
 97% of the global-route overflow on the reorder buffer's slot selection,
 which led to the lane crossbar of section 2.5.
