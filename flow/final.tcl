@@ -81,13 +81,17 @@ set status [catch {exec klayout -zz -rd design_name=sort_slice -rd in_def=$build
 puts $stream_log
 if {$status} { flow_fail "GDS stream failed" }
 if {![file exists $build_dir/final.gds]} { flow_fail "no final.gds" }
-# Every warning fails the stream but two. The SRAM cells are empty by
+# Every warning fails the stream but three. The SRAM cells are empty by
 # the setting above, and the DEF's 1 nm unit is an exact multiple of the
 # technology's 0.25 nm, so KLayout's note on the unit loses nothing.
+# A wire whose first or last segment is shorter than its half width is
+# drawn as one polygon in place of a path, with the same shape; the
+# sign-off DRC reads the result.
 foreach line [split $stream_log "\n"] {
     if {![regexp -nocase {warning|error} $line]} continue
     if {[regexp {ignored\. Matches GDS_ALLOW_EMPTY} $line]} continue
     if {[regexp {DEF UNITS is 1000 .* reader DBU is set to 0\.00025} $line]} continue
+    if {[regexp {Joining path \(or parts of it\) because of short-edged begin or end segments} $line]} continue
     flow_fail "GDS stream: $line"
 }
 
