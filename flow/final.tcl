@@ -62,6 +62,13 @@ foreach path $lefs { append lef_entries "<lef-files>$path</lef-files>" }
 if {![regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology]} {
     flow_fail "no lef-files entry in the platform's KLayout technology"
 }
+# KLayout splits a DEF wire into two-point paths by default, and then
+# misreads one whose first or last segment is shorter than its half
+# width. Read as one path, it keeps its shape.
+regsub {<joined-paths>[^<]*</joined-paths>} $technology {} technology
+if {![regsub {</lefdef>} $technology {<joined-paths>true</joined-paths></lefdef>} technology]} {
+    flow_fail "no lefdef section in the platform's KLayout technology"
+}
 set channel [open $build_dir/final.lyt w]
 puts -nonewline $channel $technology
 close $channel
@@ -81,17 +88,13 @@ set status [catch {exec klayout -zz -rd design_name=sort_slice -rd in_def=$build
 puts $stream_log
 if {$status} { flow_fail "GDS stream failed" }
 if {![file exists $build_dir/final.gds]} { flow_fail "no final.gds" }
-# Every warning fails the stream but three. The SRAM cells are empty by
+# Every warning fails the stream but two. The SRAM cells are empty by
 # the setting above, and the DEF's 1 nm unit is an exact multiple of the
 # technology's 0.25 nm, so KLayout's note on the unit loses nothing.
-# A wire whose first or last segment is shorter than its half width is
-# drawn as one polygon in place of a path, with the same shape; the
-# sign-off DRC reads the result.
 foreach line [split $stream_log "\n"] {
     if {![regexp -nocase {warning|error} $line]} continue
     if {[regexp {ignored\. Matches GDS_ALLOW_EMPTY} $line]} continue
     if {[regexp {DEF UNITS is 1000 .* reader DBU is set to 0\.00025} $line]} continue
-    if {[regexp {Joining path \(or parts of it\) because of short-edged begin or end segments} $line]} continue
     flow_fail "GDS stream: $line"
 }
 
