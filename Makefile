@@ -110,3 +110,4 @@ runs-pictures:
 	convert $(BUILD)/$(DESIGN)/images/place.png -resize 600x600 -colors 64 runs/place.png
 	convert $(BUILD)/$(DESIGN)/images/floorplan.png -resize 600x600 -colors 64 runs/floorplan.png
 	convert $(BUILD)/$(DESIGN)/images/cts.png -resize 600x600 -colors 64 runs/cts.png
+	convert $(BUILD)/$(DESIGN)/images/final.png -resize 700x700 -colors 64 runs/final.png

@@ -10,6 +10,10 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 read_db $build_dir/5_route.odb
+
+# Written before extraction, which drops the router's patches
+write_db $build_dir/5_eco.odb
+
 read_corner_libs
 set_flow_rc
 
@@ -36,7 +40,6 @@ read_sdc $project_dir/constraints/sort_slice_flow.sdc
 read_parasitics
 
 write_paths $build_dir/reports/eco_paths.rpt
-write_db $build_dir/5_eco.odb
 
 # ------------------------------------------------------------------
 # Report
