@@ -83,7 +83,7 @@ set flow(pin_layer_v)      M5      ;# pins on north, south and notch south edges
 # ------------------------------------------------------------------
 
 set flow(place_density)    0.62
-set flow(place_setup_margin) 100     ;# placed WNS at SS, ideal clocks
+set flow(place_setup_margin) -50     ;# placed WNS at SS, ideal clocks (run K1)
 set flow(estimate_fanout)  200     ;# nets left out of the congestion estimate
 set flow(estimate_rounds)  1       ;# rip-up rounds of the estimate
 set flow(slvt_limit)       0.28
@@ -108,9 +108,11 @@ set flow(clock_root_buffer)  BUFx16f_ASAP7_75t_L
 set flow(cluster_size)       20      ;# sinks per leaf buffer
 set flow(cluster_diameter)   50      ;# um
 
-# Repair after the tree, at SS for setup and at SS and FF for hold
-set flow(cts_setup_margin)   60
-set flow(cts_hold_margin)    10
+# Repair after the tree, at SS for setup and at SS and FF for hold.
+# Hold at FF fell by 33 ps from the tree to the extracted block in run
+# R4 (1.2 to -31.5 ps), and no later stage repairs hold.
+set flow(cts_setup_margin)   50      ;# run K1
+set flow(cts_hold_margin)    35
 set flow(buffer_limit)       30      ;# percent of instances that repair may add
 
 # ------------------------------------------------------------------
@@ -118,7 +120,7 @@ set flow(buffer_limit)       30      ;# percent of instances that repair may add
 # ------------------------------------------------------------------
 
 set flow(route_adjustment)   0.25    ;# M2 to M7 capacity held back
-set flow(grt_setup_margin)   40
+set flow(grt_setup_margin)   50      ;# run K1
 set flow(grt_hold_margin)    5       ;# reported only, see global_route.tcl
 set flow(antenna_rounds)     3
 
@@ -129,19 +131,6 @@ set flow(antenna_rounds)     3
 set flow(route_threads)      8
 set flow(route_iterations)   64
 set flow(route_drc_limit)    0
-
-# ------------------------------------------------------------------
-# Repair on the routed block
-# ------------------------------------------------------------------
-
-# Timing is repaired once more on the OpenRCX extraction of the routed
-# block, and only the touched nets are routed again. Hold moves by
-# about 20 ps from the global route to the extraction (run R1), which
-# no earlier stage can foresee net by net.
-set flow(eco_setup_margin)   5
-set flow(eco_hold_margin)    5
-set flow(eco_buffer_limit)   3       ;# percent of instances
-set flow(eco_route_rounds)   3       ;# detailed routes, each after a pin-access failure
 
 # ------------------------------------------------------------------
 # Finishing
