@@ -109,10 +109,11 @@ set flow(cluster_size)       20      ;# sinks per leaf buffer
 set flow(cluster_diameter)   50      ;# um
 
 # Repair after the tree, at SS for setup and at SS and FF for hold.
-# Hold at FF fell by 33 ps from the tree to the extracted block in run
-# R4 (1.2 to -31.5 ps), and no later stage repairs hold.
+# Hold at FF falls by 33 ps from the tree to the extracted block (run
+# R4), but a hold margin of 35 ps ran out of buffers (run R5), so the
+# margin stays at 10 ps until the tree's skew comes down.
 set flow(cts_setup_margin)   50      ;# run K1
-set flow(cts_hold_margin)    35
+set flow(cts_hold_margin)    10
 set flow(buffer_limit)       30      ;# percent of instances that repair may add
 
 # ------------------------------------------------------------------

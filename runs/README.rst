@@ -34,6 +34,15 @@ P5    Suffix batch, CONFIG hold     placement -78.2      -3,690.5  -         1 (
 R1    Clock tree, SS and FF repair  tree      59.8       0.0       -1.3 FF   -                  -     -          35c0591
 R1    Global route and repair       global    26.3       0.0       -28.0 FF  0 (0 / 0)          -     -          35c0591
 R1    Detailed route, 2 h limit     detailed  -          -         -         -                  145   -          35c0591
+R2    Correlated layer RC           placement -119.4     -         -         1 (1 / 0)          -     -          f68ca94
+R2    Correlated layer RC           global    62.4       0.0       -21.6 FF  0 (0 / 0)          -     -          f68ca94
+R3    pready register, repair stage tree      60.0       0.0       2.3 FF    -                  -     -          514a882
+R3    pready register, repair stage global    57.1       0.0       -27.1 FF  0 (0 / 0)          -     -          514a882
+R3    pready register, repair stage extracted 25.8       0.0       -25.3 FF  -                  0     16,648     514a882
+T1    Chains by clock leaf          tree      60.4       0.0       1.2 FF    -                  -     16,297     b6258c7
+R4    Chains by clock leaf          global    57.0       0.0       -21.9 FF  0 (0 / 0)          -     -          b6258c7
+R4    Chains by clock leaf          extracted 28.8       0.0       -31.5 FF  -                  0     16,300     d7d21ac
+R5    Hold margin 35 ps, K1 margins tree      -          -         -65.3 FF  -                  -     -          c236852
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -48,3 +57,7 @@ R1    Detailed route, 2 h limit     detailed  -          -         -         -  
 - Run C1: coverage_c1.rst
 - Run SC1: scan_sc1.rst
 - Run R1: route_r1.rst
+- Runs R2 and R3: route_r3.rst
+- Run T1: cts_t1.rst
+- Runs R4, the sign-off run, and R5: route_r4.rst
+- Run K1, correlation and stage margins: correlation_k1.rst

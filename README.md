@@ -9,43 +9,48 @@ streams up to four payload columns out in sorted order through a
 bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
 L-shaped outline.
 
-![Sort slice after the clock tree](runs/cts.png)
+![Sort slice, routed](runs/final.png)
 
-The picture shows the block after the clock tree and its repair (run R1):
-the run buffers in the north-west arm, the index buffers under the notch,
-and the row of eight gather banks across the south arm. The key-suffix
-pins lie on the notch's west and south edges.
+The picture shows the routed block of run R4: the run buffers in the
+north-west arm, the index buffers under the notch, and the row of eight
+gather banks across the south arm. The key-suffix pins lie on the notch's
+west and south edges.
 
 ## Targets
 
 The table gives each target of the specification against its measured
-figure and the run that measured it. The runs are recorded in runs/. The
-block is not signed off: the flow reaches detailed routing, which has not
-finished yet, so no GDS and no whole sign-off run exist.
+figure and the run that measured it. The runs are recorded in runs/. Run
+R4 built the block with `make signoff` from a clean checkout of commit
+d7d21ac, to GDS, and ran the whole sign-off command on it in both modes
+at SS, TT and FF. The block is not signed off: the verdict is
+SIGNOFF FAIL in run R4 (24 checks passed; slack, clocks and electrical failed), OPEN with the rows now in signoff/pending, and every miss is listed in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | WNS +26.3 ps at global route (estimated parasitics, propagated clocks) | R1 |
-| Placed setup at SS | margin 100 ps | -78.2 ps, TNS -3,690 ps, ideal clocks | P5 |
-| Clock tree setup at SS | margin 60 ps | +59.8 ps after repair | R1 |
-| Global route setup at SS | margin 40 ps | +26.3 ps (margin missed) | R1 |
-| Hold at SS and FF | >= 0 | -20.6 ps at SS, -28.0 ps at FF after global route | R1 |
-| APB clock, asynchronous | 100 MHz | constrained; early sign-off passes | P5 |
-| Scan shift | 100 MHz, 8 chains | 7 chains of 1,226 or 1,227 on clk, 1 of 119 on pclk; shift simulation passes on the stitched netlist | SC1, R1 |
-| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | `make xcheck` |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +28.8 ps extracted (flow constraints); sign-off setup passes in both modes at SS, TT and FF | R4 |
+| Hold at SS, TT and FF | >= 0 | -31.5 ps at FF, 260 endpoints, -0.92 ns in all; -19.7 ps at SS (3 endpoints) | R4 |
+| APB clock, asynchronous | 100 MHz | met; crossings pass | R4 |
+| Scan shift | 100 MHz, 8 chains | 7 chains of 1,226 or 1,227 on clk, 1 of 119 on pclk, ordered by clock leaf; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R4 |
+| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R4, CI |
 | Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | testbench workload |
 | Batch interval, 512 rows in one run, 1 column | <= 600 cycles | 530 cycles (merge_cycles) | testbench merge |
-| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | C1 |
+| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | C1, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | M4 |
-| Starting utilization | 53% | 52.7% (north-west arm 51.7%, south 53.2%; 60% limit per arm) | P5, floorplan check |
-| SLVT share | <= 28% of instances | 0.0% after synthesis | P5 |
-| Instances | about 48,000 | 39,849 after synthesis, 57,373 after global route with 5,534 taps and 10,242 hold buffers | P5, R1 |
-| Static IR drop per rail | <= 3% | not yet measured | |
-| Layer RC correlation | within 10% a layer | not yet measured (needs the routed block) | |
-| Global-route against extracted slack | within 40 ps, 500 endpoints | not yet measured | |
-| Stage setup margins | stated and met | stated (100, 60 and 40 ps) before correlation; all three missed: -78.2, +59.8 and +26.3 ps (`make margin-check`) | P5, R1 |
-| Clock insertion and skew | limits of the specification, section 8 | 292 to 374 ps for `clk` registers at SS after the tree; not yet measured on a routed block | R1 |
-| Sign-off at SS and FF with OCV | SIGNOFF PASS | not yet run | |
+| Starting utilization | 53% | 52.5% of the core L (north-west arm 48.9%, south 55.2%; 60% limit per arm) | R4 floorplan |
+| SLVT share | <= 28% of instances | 0.1% of 47,553 instances after routing | R4 |
+| Instances | about 48,000 | 39,862 after synthesis, 53,087 routed with taps and 5,782 hold buffers | R4 |
+| Static IR drop per rail | <= 3% | passes (static, sign-off ir check) | R4 |
+| Layer RC correlation | within 10% a layer | M2 to M6 within 3.6%; M7 (0.6% of the wire) 10.7% high in capacitance, so the file is fitted again to run R4 | R4, K1 |
+| Global-route against extracted slack | within 40 ps, 500 endpoints | 21 of 500 endpoints beyond 40 ps (-71.5 to +48.3 ps); mean +5.8 ps | R4, K1 |
+| Stage setup margins | derived and met | derived from run K1: -50, 50 and 50 ps; run R4 missed placement (-117.9 ps) and met the tree (60.4) and global route (57.0) | K1 |
+| Clock insertion and skew | limits of the specification, section 8 | clk 265.7 to 394.1 ps at SS (skew 128.4, limit 100) and 163.2 to 255.5 ps at FF (92.3, limit 70); pclk 13.2 and 9.4 ps skew, within limits | R4 |
+| Die outline | 53% starting utilization | 196.56 um square less a 96.12 um notch, 29,396.8 um2 | R4 floorplan |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF FAIL in run R4 (24 checks passed; slack, clocks and electrical failed), OPEN with the rows now in signoff/pending | R4 |
+
+Since run R4, flow/settings.tcl carries the stage margins that run K1
+derived, and flow/layer_rc.tcl is fitted to run R4's extraction. That flow
+has been run only through the clock tree (run R5, with a hold margin of
+35 ps that ran out of buffers), not to GDS.
 
 ## Use
 
@@ -66,7 +71,7 @@ Other targets:
 | `make model`      | Murphi models and the cycle-level scheduler model      |
 | `make synth`      | Synthesis in OpenROAD-flow-scripts                     |
 | `make place`      | Floorplan, power grid, scan swap and global placement  |
-| `make stitch`, `cts`, `grt`, `route`, `final` | Scan stitch, clock tree, global route, detailed route, fill and GDS |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | Scan stitch, clock tree, global route, detailed route, extracted timing of the routed block, fill and GDS |
 | `make signoff`    | Everything to GDS, the whole sign-off run, then the project's own checks |
 | `make check-floorplan` | The floorplan and scan chain targets on the stitched database |
 | `make scan-shift` | Shift simulation through every chain of a netlist (`SCAN_NETLIST`) |
@@ -95,14 +100,21 @@ also needs rumur (Debian package).
 - doc/integration.rst: integration notes
 - runs/: the run table and the records of deciding runs
 
+## RTL Freeze
+
+The RTL is frozen at commit d7d21ac, whose rtl/ folder is unchanged since
+commit 514a882 (`pready` from the APB reset synchronizer's second stage).
+Run R4 built and signed off that RTL. An RTL change from here on needs a
+reason from a report, a review or a failing test. At 53% starting
+utilization the frozen netlist gives a die of 196.56 um square less a
+96.12 um square notch (29,396.8 um2, core L at 52.5%).
+
 ## Status
 
-The RTL, the testbench, the models and the flow stages through detailed
-routing are in place. The testbench passes all twelve runs on the RTL,
-and CI runs coverage and the mutants. The first back-end run (R1) closed
-setup after the clock tree and the global route, but hold after global
-route is -28 ps at FF, and detailed routing had not finished when it was
-stopped. Open items are listed in signoff/pending and in the run records:
-the routed block and its GDS, the whole sign-off run, the correlation
-record and stage margins, the scan hold buffers (10,242), and the RTL
-freeze, which is not declared yet.
+The flow runs from synthesis to GDS in its own stages, and run R4 took
+the block through the whole sign-off command. Setup closes at every corner.
+Open items are listed in signoff/pending and in the run records, the main
+ones being hold after routing (-31.5 ps at FF), which no stage after the
+global route repairs, the spread of the `clk` tree between gated and
+free branches, slew on the gathered output's wide nets, and the input
+ports that reach logic without a buffer.
