@@ -42,7 +42,7 @@ R3    pready register, repair stage extracted 25.8       0.0       -25.3 FF  -  
 T1    Chains by clock leaf          tree      60.4       0.0       1.2 FF    -                  -     16,297     b6258c7
 R4    Chains by clock leaf          global    57.0       0.0       -21.9 FF  0 (0 / 0)          -     -          b6258c7
 R4    Chains by clock leaf          extracted 28.8       0.0       -31.5 FF  -                  0     16,300     d7d21ac
-R5    Hold margin 35 ps, K1 margins tree      -          -         -65.3 FF  -                  -     -          c236852
+R5    Hold margin 35 ps, K1 margins tree      -          -         -65.3     -                  -     -          c236852
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records

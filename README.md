@@ -22,8 +22,10 @@ The table gives each target of the specification against its measured
 figure and the run that measured it. The runs are recorded in runs/. Run
 R4 built the block with `make signoff` from a clean checkout of commit
 d7d21ac, to GDS, and ran the whole sign-off command on it in both modes
-at SS, TT and FF. The block is not signed off: the verdict is
-SIGNOFF FAIL in run R4 (24 checks passed; slack, clocks and electrical failed), OPEN with the rows now in signoff/pending, and every miss is listed in signoff/pending.
+at SS, TT and FF. The block is not signed off. Run R4 ended in SIGNOFF
+FAIL, with 24 checks passed and slack, clocks and electrical failed. Every
+miss is listed in signoff/pending with its figure, so the same run would
+now read SIGNOFF OPEN.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
