@@ -38,14 +38,13 @@ connections.
 =========
 
 Each trial ran the clock tree stage alone, with one change, on the
-stitched database of a run of the same commit, on four to six threads.
-Four options of the tree builder were tried first (``-no_insertion_delay``,
-``-delay_buffer_derate 0.0``, ``-balance_levels``, and taking the 27 delay
-buffers out after the tree). Those trials were started in one folder
-while earlier ones were still running, so their logs and reports mixed,
-and their figures are not given here. None of them was repeated. In the
-one trial read clean, ``-no_insertion_delay`` built one tree of 2,185
-sinks in which gated registers came late instead.
+stitched database of a run of the same commit, on three to six threads.
+Four options of the tree builder were first tried with the chains stitched
+by placement, but those trials were started in one folder while earlier
+ones were still running, so their logs mixed and their figures are not
+given. Two of them were run again cleanly, each in its own folder, on run
+R3's stitched database with the chains ordered by clock leaf (commit
+078e004); they are in the second table below.
 
 The trial that changed the chains ran alone, on the stitched database of
 run R3 (commit 514a882). Each chain keeps its flip-flops and its ends on
@@ -61,7 +60,22 @@ By placement (run R3's tree stage) -84.8    -91.9    5,636     10,587   57,857  
 By clock leaf after the tree       -94.7    -91.4    2,254     5,782    53,069   32.4 mm
 ================================== ======== ======== ========= ======== ======== ==========
 
-Hold is the worst slack right after the tree, in ps. Setup after repair
+Hold is the worst slack right after the tree, in ps. The two options
+tried again on the chains by clock leaf gave the results below, with the
+``clk`` latency at SS after repair.
+
+=========================== ======== ======== ========= ======== ============== =========
+Tree builder option         Hold SS  Hold FF  Endpoints Buffers  clk latency    Setup SS
+=========================== ======== ======== ========= ======== ============== =========
+None (as above)             -94.7    -91.4    2,254     5,782    259.6 to 430.5 60.4
+``-balance_levels``         -94.3    -92.2    2,244     5,738    258.0 to 427.9 53.0
+``-no_insertion_delay``     -168.7   -115.2   2,211     3,543    177.2 to 473.8 49.9
+=========================== ======== ======== ========= ======== ============== =========
+
+With ``-no_insertion_delay`` the gates and the free registers share one
+tree of 2,185 sinks, so the gated registers come late: fewer hold buffers,
+but a spread of 297 ps and an insertion delay above the 450 ps limit. The
+setup column used the margin of 50 ps of commit 078e004. Setup after repair
 was 60.0 and 60.4 ps at SS. The flow now orders the chains by clock leaf
 in the clock tree stage and rewrites the chain report and order file that
 the shift simulation reads.
