@@ -33,12 +33,11 @@ The results before and after are listed below.
 The second result is from ``signoff run signoff/sort_slice.toml --only
 lock,design,bench,coverage,mutants -j 2`` on the same tree, which gave the
 lines below. Every run passed without a mutant, in 2.1 s of simulation for
-all twelve. The lock check had nothing to compare, because this checkout
-has no shared lock folder beside it.
+all twelve. The lock check had no locked limits to compare in that
+checkout and reported N/A; its line is left out below.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 7 s
     PASS  bench        16 of 16 items passed, 184 s
     PASS  coverage     3 of 3 items passed, 185 s
