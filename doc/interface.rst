@@ -105,7 +105,7 @@ same ``rst_n``.
 A batch arrives as one to ``FAN_IN`` runs, sent one after another. Each run
 is a list of records in non-decreasing order of prefix, and its last record
 has ``run_last`` set. Runs may have any length, including one record, and the
-sum of their lengths is N. ``FAN_IN`` is 4 in the delivered slice and can be
+sum of their lengths is N. ``FAN_IN`` is 7 in the delivered slice and can be
 read in the PARAMETERS register. The fields of a record are given below.
 
 ============ ======== =========================================================

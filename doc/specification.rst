@@ -592,7 +592,7 @@ which led to the lane crossbar of section 2.5.
 ========
 
 The instance count is set mostly by ``FAN_IN``, from 4 to 12. Each step of
-two adds about 5,200 cells. The counts of each synthesis, listed below, are
+one adds about 2,700 cells. The counts of each synthesis, listed below, are
 from the run records.
 
 ====================================== ======== ========
@@ -601,10 +601,11 @@ Design                                 FAN_IN   Cells
 Slot selection in the reorder buffer   4        53,242
 Slot selection in the reorder buffer   8        63,724
 Lane crossbar                          4        39,910
-Lane crossbar                          6        45,183
+Lane crossbar                          6        45,349
+Lane crossbar                          7        48,068
+Lane crossbar                          8        50,725
 ====================================== ======== ========
 
-``FAN_IN`` is 4 in the delivered slice. ``FAN_IN`` 6 would come nearest the
-planned 48,000 routed instances, but its placement missed the placed setup
-target by 400 ps (run P3), so it is held back until the scheduler's
-placement is guided. Taps and fill are not counted.
+``FAN_IN`` is 7 in the delivered slice, the legal value whose synthesized
+count lies nearest the planned 48,000 instances (run S2). Taps and fill
+are not counted.

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module sort_slice #(
-    parameter int FAN_IN = 4
+    parameter int FAN_IN = 7
 ) (
     // Core clock and reset
     input  logic         clk,

@@ -43,12 +43,15 @@ T1    Chains by clock leaf          tree      60.4       0.0       1.2 FF    -  
 R4    Chains by clock leaf          global    57.0       0.0       -21.9 FF  0 (0 / 0)          -     -          b6258c7
 R4    Chains by clock leaf          extracted 28.8       0.0       -31.5 FF  -                  0     16,300     d7d21ac
 R5    Hold margin 35 ps, K1 margins tree      -          -         -65.3     -                  -     -          c236852
+S2    Frozen RTL, FAN_IN 6          synthesis -          -         -         -                  -     6,108      4e4d735
+S2    Frozen RTL, FAN_IN 7          synthesis -          -         -         -                  -     6,459      4e4d735
+S2    Frozen RTL, FAN_IN 8          synthesis -          -         -         -                  -     6,796      4e4d735
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
 ==========
 
-- Run S1: synth_fanin.rst
+- Runs S1 and S2: synth_fanin.rst
 - Run P1: place_p1.rst
 - Runs P2 to P4: place_p2.rst
 - Runs M1 and M2: mutants_m1.rst

@@ -52,3 +52,46 @@ Its placement (run P3) missed the placed setup target by far, because the
 larger merge tree pushed the gather scheduler east and split it across the
 bank row. ``FAN_IN`` stays at 4, and ``FAN_IN`` 6 remains the count-based
 choice, open until the scheduler's placement is guided.
+
+Run S2: Fan-in at the Frozen RTL
+================================
+
+The frozen RTL of commit 4e4d735 was synthesized again at three values of
+``FAN_IN``, each in a build folder of its own, with the top parameter as
+the only change and the flow's own settings (``make synth``, four
+threads). Cells are sign-off's ``synth_cells`` figure from ``signoff run
+--only size`` on each netlist, and the other columns are from the flow's
+``synth_stat.txt``.
+
+======= ============ ============= ============== ============ ==================
+FAN_IN  Cells        Logic cells   Flip-flops     Clock gates  Area with macros
+======= ============ ============= ============== ============ ==================
+6       45,349       41,738        9,609          100          15,052 um2
+7       48,068       44,253        10,062         106          15,402 um2
+8       50,725       46,659        10,515         112          15,739 um2
+======= ============ ============= ============== ============ ==================
+
+Each step of one in the fan-in adds about 2,700 cells: a leaf with its
+four prefetch slots and one compare-select node with its queues. ``FAN_IN``
+7 lies 68 cells from the planned 48,000 and is the delivered value. No
+logic was added or removed to move the count.
+
+The whole testbench, coverage and mutants ran at ``FAN_IN`` 7 (``make
+test``, six threads). The testbench's expected ``PARAMETERS`` value
+follows the delivered fan-in, and its runs of one to ``FAN_IN`` runs then
+reach seven runs a batch.
+
+====================== ============= ===========
+Figure                 FAN_IN 7      Limit
+====================== ============= ===========
+Testbench runs         16 of 16 pass -
+bench_batch_cycles     816           1,300
+merge_cycles           530           600
+Line coverage          100%          90%
+Branch coverage        100%          90%
+Mutants caught         30 of 30      85%
+Control mutants caught 18 of 20      70%
+====================== ============= ===========
+
+The two control survivors are the same tie-resolver slot-7 mutants as in
+run M4.

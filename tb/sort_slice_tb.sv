@@ -35,7 +35,7 @@ module sort_slice_tb;
 
     localparam int DEFAULT_SIZE       = 512;
     localparam int DEFAULT_COLUMNS    = 4;
-    localparam int DELIVERED_FAN_IN   = 4;
+    localparam int DELIVERED_FAN_IN   = 7;
     localparam int BATCH_CYCLES_LIMIT = 1300;
     localparam int MERGE_CYCLES_LIMIT = 600;
     localparam int LATENCY_LIMIT      = 12;

@@ -3,7 +3,7 @@
 The sort slice is the key-prefix merge sort and payload gather block of a
 columnar analytics accelerator, built in ASAP7 at 800 MHz. It takes batches
 of up to 512 key records as sorted runs, merges them in a tree of
-compare-select nodes (four inputs, `FAN_IN` 4, legal from 4 to 12), resolves equal
+compare-select nodes (seven inputs, `FAN_IN` 7, legal from 4 to 12), resolves equal
 prefixes with key suffixes fetched from the neighbouring column buffer, and
 streams up to four payload columns out in sorted order through a
 bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
