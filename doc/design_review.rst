@@ -189,3 +189,123 @@ Each is given as above, with the run that found it.
      - The repair constraints keep the hold check on both pins; the
        functional mode alone leaves it out.
      - The ``shift`` mode of the sign-off run
+
+3. Review of the Floorplan for Fan-in 7
+=======================================
+
+The floorplan for ``FAN_IN`` 7 (runs P6 and P7) was reviewed once, apart
+from its design, from the Sort Slice Specification and the floorplan record
+with its placement picture alone, for faults in data flow, area per arm,
+pin edges and channel room. The findings are given below with the change
+each led to and the run that covers it. Outline figures, pin edges, the
+vertical budget of the south arm and the band under the bank row were
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - FR-1
+     - The tie resolver's band (16.2 um by 99.4 um, 1,610 um2) starts at
+       62 to 67% with the tie resolver alone, and 37% of its cells were
+       placed outside it, in the east bank channel and under the row.
+     - High
+     - The band is 21.6 um (2,146 um2, about 47%), which leaves 36 um under
+       the bank row for the gather logic (about 44%).
+     - Run P8 (placement)
+   * - FR-2
+     - The placed setup of run P7 (+4.5 ps) is far from the 100 ps of the
+       specification's first margins.
+     - Low
+     - The margins were derived again from the first extracted block (run
+       K1): -50 ps at placement, 50 ps after the tree and at global route.
+       Section 8 of the specification now gives them.
+     - Stage margin check of each sign-off run
+   * - FR-3
+     - The tie resolver's write path to the index buffers now crosses the
+       bank row (about 75 um), and tie resolver cells fill part of the east
+       bank channel.
+     - Medium
+     - The write data, address and half are registered in the tie
+       resolver and reach the SRAM inputs through the address select
+       alone, a path with a full period. The channel's width is kept.
+     - Placed and extracted setup paths into the index buffers' SRAM pins
+   * - FR-4
+     - The payload loader has no assigned place, and 71% of its cells sit
+       in the bank channels, away from the load pins.
+     - Low
+     - Each load beat writes four banks across the row, so the loader
+       belongs over the row. Its input registers follow the port buffers
+       from ``buffer_ports``. The load ports' budget (0.50 ns) is checked
+       by sign-off.
+     - Port budgets in the sign-off run
+   * - FR-5
+     - Only a third of the output registers lie within 10 um of the south
+       edge, and the pins' east third lies under the scheduler.
+     - Medium
+     - The output registers' clock-to-pin path is checked with propagated
+       clocks by sign-off (run R4: +272 ps at SS). Their drivers' slew is
+       repaired with a 20% margin from the tree on.
+     - Output setup and slew in the sign-off run
+   * - FR-6
+     - The index channel (8.64 um) is narrow for about 140 macro inputs on
+       a 21.6 um edge, with their hold buffers and a strap pair.
+     - Medium
+     - The index channel is 10.8 um.
+     - Run P8 (placement), hold repair after the tree
+   * - FR-7
+     - Two single-cycle paths travel 70 to 150 um: scheduler pick to the
+       address registers of the west banks, and the east banks' read
+       registers to the reorder buffer.
+     - Medium
+     - Both are timed at every stage. Run P7's worst placed path was
+       inside the scheduler.
+     - Placed, global-route and extracted setup
+   * - FR-8
+     - The arm figures (56.2% and 51.8%) do not add up to the core figure
+       (52.7%).
+     - Low
+     - The arm budget counts the tap cells, placed by then, among cells
+       of no unit (166 um2). The core figure counts the synthesized
+       netlist alone.
+     - Floorplan report
+   * - FR-9
+     - The APB registers sit near the inner corner, not under the north
+       edge as the specification's table gives.
+     - Low
+     - Their paths have 5 ns, and ``pclk`` is checked against its own
+       insertion and skew limits. The table stands as the intended place.
+     - ``pclk`` insertion and skew in the clock tree check
+   * - FR-10
+     - A fifth of the run buffer's logic sits under the north edge, away
+       from the run pins.
+     - Low
+     - The run ports are registered behind their port buffers, and their
+       budget is checked by sign-off.
+     - Port budgets in the sign-off run
+   * - FR-11
+     - Hold buffers may not fit beside the macro pins if the halos cut the
+       rows there.
+     - Low
+     - The hard halo is 1.08 um. The strip for hold buffers beside each
+       macro's pin edge is a soft blockage, kept empty by global placement
+       and open to repair.
+     - Floorplan check (no row within a halo), hold repair after the tree
+   * - FR-12
+     - Slivers of 2.2 to 4.3 um between back-to-back macros and beside the
+       core edges stay mostly empty.
+     - Note
+     - They hold the supply straps' rows, and repair may use them.
+     - None
+   * - FR-13
+     - The record gave P6's overflow without its third part, and said both
+       runs had the new port buffers.
+     - Note
+     - The record gives the run P6 netlist without port buffers, and the
+       overflow as the router prints it.
+     - Floorplan record

@@ -99,10 +99,11 @@ foreach inst $run_macros x [list $column_west $column_east $column_west $column_
     lappend placements $inst $x $y $orient
 }
 
-# Gather banks: one row across the south arm, low enough that the band
-# above it, under the notch, holds the index buffers and tie resolver.
+# Gather banks: one row across the south arm, below a band under the
+# inner corner that holds the tie resolver. The band under the row holds
+# the gather logic between the banks' read data and the output pins.
 # Pairs face a shared channel and stand back to back between pairs.
-set row_top [snap [expr {$cy - $ih - 2 * $halo - $grid}]]
+set row_top [snap [expr {$cy - $flow(tie_band)}]]
 set row_y   [expr {$row_top - $mh}]
 set row_x0  [snap [expr {$x0 + $flow(input_strip)}]]
 set bank_channel [snap [expr {($x1 - $halo - $row_x0 - 8 * $mw - 3 * $flow(bank_gap)) / 4.0}]]
@@ -116,11 +117,12 @@ foreach inst $bank_macros orient {MY R0 MY R0 MY R0 MY R0} {
     }
 }
 
-# Index buffers: a facing pair east of the inner corner, above the
-# bank row. The tie resolver takes the band between them and the corner.
-set index_y  [expr {$row_top + 2 * $halo}]
-set index_x0 [snap [expr {$cx + $flow(tie_zone)}]]
-set index_x1 [expr {$index_x0 + $iw + $flow(index_channel)}]
+# Index buffers: a facing pair at the east end of the band under the
+# bank row, so that the scheduler that reads them sits in that band
+# beside the reorder buffer. The output pins take the band's west part.
+set index_y  [snap [expr {$y0 + $flow(index_inset)}]]
+set index_x1 [snap [expr {$x1 - $flow(index_inset) - $iw}]]
+set index_x0 [snap [expr {$index_x1 - $flow(index_channel) - $iw}]]
 foreach inst $index_macros x [list $index_x0 $index_x1] orient {MY R0} {
     lappend placements $inst $x $index_y $orient
 }
@@ -137,8 +139,7 @@ lappend fits "run buffers above the bank row"    [expr {$run_bottom - $halo >= $
 lappend fits "run buffers west of the notch"     [expr {$column_east + $mw + $halo <= $cx}]
 lappend fits "a strap pair in each bank channel" [expr {$bank_channel - 2 * $halo >= $flow(strap_pitch)}]
 lappend fits "a strap pair in the index channel" [expr {$flow(index_channel) - 2 * $halo >= $flow(strap_pitch)}]
-lappend fits "band under the bank row"           [expr {$row_y - $halo - $y0 >= 4 * $grid}]
-lappend fits "index buffers under the notch"     [expr {$index_y + $ih + $halo <= $cy + $tolerance}]
+lappend fits "index buffers under the bank row"  [expr {$index_y + $ih + $halo + $flow(strap_pitch) <= $row_y - $halo + $tolerance}]
 lappend fits "index buffers inside the core"     [expr {$index_x1 + $iw + $halo <= $x1}]
 foreach {what ok} $fits {
     if {!$ok} { flow_fail "floorplan of side $size um does not fit: $what" }
@@ -250,9 +251,13 @@ set reach [expr {$flow(suffix_reach) - 3 * $margin}]
 set suffix_pitch [expr {min($pitch, $reach / [llength $names])}]
 lay_pins $names notch_south [expr {$corner + 2 * $margin}] $suffix_pitch
 
-# Gathered output, south edge centred under the reorder buffer
+# Gathered output, south edge, centred on the band's part west of the
+# index buffers, where the reorder buffer and output registers sit
 set names [ports {gather_valid gather_ready gather_last gather_keep* gather_tie* gather_data* gather_*}]
-lay_pins $names south [expr {($size - [llength $names] * $pitch) / 2}] $pitch
+set gather_span [expr {[llength $names] * $pitch}]
+set gather_start [expr {($x0 + $index_x0 - $halo - $gather_span) / 2}]
+if {$gather_start < $x0 + $flow(input_strip)} { flow_fail "gathered output pins do not fit west of the index buffers" }
+lay_pins $names south $gather_start $pitch
 
 # North edge: scan at the west end, then APB, then the core clock and
 # reset closest to the middle of the die

@@ -23,6 +23,21 @@ tee -variable placer_log [list global_placement -skip_io -timing_driven -routabi
 set density_overflow [lindex [regexp -all -inline -line {^\s*[0-9]+\s*\|\s*([0-9.]+)\s*\|} $placer_log] end]
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every data port gets its own buffer beside its pin. buffer_ports skips
+# the clocks, which the tree's root buffers serve, and the inputs under
+# case analysis, which are buffered by hand.
+buffer_ports -inputs -outputs -buffer_cell $flow(port_buffer)
+set block [ord::get_db_block]
+foreach name {scan_en test_mode} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    insert_buffer -net $name -buffer_cell $flow(port_buffer) -buffer_name ${name}_port_buffer \
+        -location [list [microns [$box xMin]] [expr {[microns [$box yMin]] - 1.0}]]
+}
+
+# ------------------------------------------------------------------
 # Electrical repair and legalization
 # ------------------------------------------------------------------
 
