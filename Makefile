@@ -30,6 +30,23 @@ xcheck:
 xcheck-fails:
 	! scripts/xcheck.sh --fault tests/cases/xcheck_fault.patch --out $(BUILD)/xcheck_fault
 
+.PHONY: wrap-test wrap-test-fails
+
+# Batch numbers wrap from 65,535 to 0 with suffix requests in flight
+# (Verilator, about two minutes, outside CI)
+wrap-test:
+	scripts/wrap_test.sh --out $(BUILD)/wrap
+
+# The wrap run must fail on a copy whose batch counter wraps at 65,535,
+# and on the batch number of a suffix request
+wrap-test-fails:
+	@scripts/wrap_test.sh --fault tests/cases/wrap_fault.patch --out $(BUILD)/wrap_fault; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "wrap-test-fails: the wrap run passed the faulty counter"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "wrap-test-fails: the faulty copy did not build"; exit 1; fi; \
+	grep -q "^BENCH FAIL .* names batch 0$$" $(BUILD)/wrap_fault/run.log \
+		|| { echo "wrap-test-fails: the run failed, but not on a request's batch number"; exit 1; }; \
+	echo "wrap-test-fails: the wrap run failed as planted"
+
 .PHONY: scan-shift scan-shift-fails
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN)/final.v
@@ -58,7 +75,7 @@ scan-shift-fails:
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: test xcheck xcheck-fails ci-flow
+ci: test xcheck xcheck-fails wrap-test wrap-test-fails ci-flow
 
 # Placement checks fail on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply.
@@ -77,7 +94,7 @@ early: $(BUILD)/$(DESIGN)/3_place.odb
 own_checks := xcheck xcheck-fails scan-shift scan-shift-fails slvt-final slvt-fails \
 	check-floorplan check-floorplan-fails rc-check rc-check-fails \
 	slack-check slack-check-fails margin-check margin-check-fails \
-	clock-check clock-check-fails
+	clock-check clock-check-fails handoff handoff-check-fails
 
 signoff: final
 	@mkdir -p $(BUILD)/signoff; status=0; \
@@ -98,6 +115,7 @@ slvt-fails:
 	! SLVT_INPUT=tests/cases/slvt_heavy.v openroad -no_init -exit scripts/slvt_share.tcl
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 
@@ -111,3 +129,6 @@ runs-pictures:
 	convert $(BUILD)/$(DESIGN)/images/floorplan.png -resize 600x600 -colors 64 runs/floorplan.png
 	convert $(BUILD)/$(DESIGN)/images/cts.png -resize 600x600 -colors 64 runs/cts.png
 	convert $(BUILD)/$(DESIGN)/images/final.png -resize 700x700 -colors 64 runs/final.png
+	UNIT_DB=$(BUILD)/$(DESIGN)/3_place.odb UNIT_CSV=$(BUILD)/$(DESIGN)/reports/unit_cells.csv \
+		openroad -no_init -exit scripts/unit_cells.tcl
+	python3 scripts/unit_picture.py $(BUILD)/$(DESIGN)/reports/unit_cells.csv runs/place_units.png --size 700

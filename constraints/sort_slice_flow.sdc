@@ -49,9 +49,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -setup -from [get_ports test_mode]
 
 # scan_en switches only between shift and capture, at the 10 ns test
-# clock of the shift mode. Its tree to all 8,700 scan flip-flops gets
-# that period here too. The hold multiplier keeps the hold check at
-# the launch edge.
+# clock of the shift mode, which times it as a data input with 5 ns of
+# input delay. Its tree to all 8,700 scan flip-flops gets the same
+# budget here: eight core periods less the same input delay. The hold
+# multiplier keeps the hold check at the launch edge.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # Paired with the setup multiplier above.
 set_multicycle_path -hold 7 -from [get_ports scan_en]

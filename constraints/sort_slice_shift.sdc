@@ -18,8 +18,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Mode
 # ------------------------------------------------------------------
 
-# Shift mode selects the scan input of every scan flip-flop.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as a data input on its half-period
+# budget below, so that its tree to every scan flip-flop is checked at
+# the shift period. Shift paths are then timed through the SI pins and
+# capture paths through the D pins, both at 10 ns.
 # Test mode passes both reset pins straight through and opens the clock gates.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -399,15 +399,26 @@ Unit            Place
 Run buffers     North-west arm beside the run pins, mirrored in pairs so that
                 their pins face one channel that holds the leaf queues
 Merge tree      Between the run buffers and the inner corner
-Tie resolver    South arm just below the inner corner, beside the suffix pins
-Index buffers   South arm beside the tie resolver, towards the scheduler
+Tie resolver    Band between the inner corner and the bank row, beside the
+                suffix pins
 Gather banks    One row of eight across the south arm, mirrored in pairs
-                facing shared channels, low enough to leave the band under
-                the notch for the tie resolver and index buffers
-Gather logic    Band between the bank row and the south edge, under the
-                output pins
+                facing shared channels, below the tie resolver's band
+Index buffers   A facing pair at the east end of the band under the bank row
+Gather logic    Band under the bank row, west of the index buffers: the
+                scheduler beside the index buffers, the lane crossbar under
+                the bank channels, and the reorder buffer and output
+                registers over the output pins
 APB registers   Under the north edge
 =============== =============================================================
+
+The tie resolver's band is 16.2 um tall, which leaves 41 um under the bank
+row at ``FAN_IN`` 7. That band holds the index buffers (21.6 um tall, 4.3 um
+from the south and east core edges) and about 2,400 um2 of synthesized
+gather logic, which is below 40% of its area west of the index buffers.
+The scheduler therefore has room beside both the index buffers that it
+reads and the reorder buffer that it fills, and the gathered output's
+registers lie against the south pins, which are centred on the band's part
+west of the index buffers.
 
 Macros are placed by a script that finds them by name, in R0 or MY, with
 halos that leave room for about five hold buffers on each macro input. The
@@ -439,7 +450,11 @@ SRAM inputs (50 ps hold)           SRAM clock pins balanced with the register
 ================================== =================================================
 
 Placement, clock tree and global route each carry a stated setup margin.
-Until the first layer RC correlation they are 100, 60 and 40 ps.
+Until the first layer RC correlation they were 100, 60 and 40 ps. The
+correlation of the first extracted block (run K1) set them from the largest
+optimism of each stage's estimate over the 50 worst extracted endpoints:
+-50 ps for the placed slack with ideal clocks, and 50 ps after the tree
+and at global route.
 
 The clock trees are held to the limits below, taken over every register
 and macro clock pin of each clock on the routed block with extracted
@@ -532,6 +547,22 @@ write is in flight can take either pair, so its first records are sent as a
 whole batch of the smaller size, and a report for that batch shows that the
 smaller pair was bound. Any other outcome, including a batch with one old
 and one new field, fails on the gathered output.
+
+A further run, ``wrap``, takes the batch number across 65,535 to 0 from the
+core reset (Sort Slice Interface, section 2.1). Batches 0 to 65,528 hold one
+record and one column. Batches 65,529 to 65,535 and 0 to 8 hold 12 rows and
+two columns in tie groups, each with the records and rows of the batch
+before and every suffix inverted. Suffix answers are delayed, so the groups
+of batch 65,535 are resolved while batch 0 arrives. The run checks the
+batch number of every suffix request and the reports of batches 65,535 and
+0, and sends answers naming the neighbouring batch or the own number with
+one bit flipped, which must be dropped and counted in UNMATCHED.
+
+The sign-off bench holds twelve runs and repeats each one for every mutant,
+so the ``wrap`` run is left out of it and started by ``make wrap-test``. It
+simulates 662 us, in about ten seconds after a Verilator build of under two
+minutes. ``make wrap-test-fails`` requires the run to fail on a copy of the
+RTL whose batch counter wraps at 65,535.
 
 11.2 Models
 -----------

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 # buffers alone.
 repair_clock_inverters
 clock_tree_synthesis -dont_use_dummy_load -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
-    -sink_clustering_enable -sink_clustering_size $flow(cluster_size) \
+    -delay_buffer_derate $flow(tree_delay_derate) -sink_clustering_enable -sink_clustering_size $flow(cluster_size) \
     -sink_clustering_max_diameter $flow(cluster_diameter) -repair_clock_nets
 
 # Nets below a clock root, through buffers and inverters only, that
@@ -97,6 +97,148 @@ foreach {pin root_name} $macro_pins {
     $pin connect $best
     lappend macro_leaves [[$pin getInst] getName] [$best getName] [microns $best_distance]
 }
+
+# ------------------------------------------------------------------
+# Gated branches against the free tree
+# ------------------------------------------------------------------
+
+# The builder balances the clock gates as macros and builds each gated
+# branch below its gate, so gated and free registers arrive up to 100 ps
+# apart (run T1). Branches are brought to one target arrival at SS with
+# delay buffers: in front of the clock pin of each gate whose registers
+# arrive early, and at the root of the free registers' tree when the
+# latest branches arrive well after it. Nothing can make a branch
+# earlier, so the target is the latest branch less a tolerance.
+proc branch_registers {net} {
+    set registers {}
+    foreach leaf [leaf_nets $net] {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+                    && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers [[$iterm getInst] getName]
+            }
+        }
+    }
+    return $registers
+}
+
+proc register_arrivals {registers} {
+    set arrivals {}
+    foreach name $registers {
+        set vertex [lindex [[get_pins $name/CLK] vertices] 0]
+        lappend arrivals [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+    }
+    return $arrivals
+}
+
+proc mean_arrival {registers} {
+    set arrivals [register_arrivals $registers]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc median_arrival {registers} {
+    set arrivals [lsort -real [register_arrivals $registers]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc retime {} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack -max
+}
+
+# Delay buffers in a chain in front of one load pin, or in front of
+# every load of a net when no pin is given
+proc insert_delays {net pin count location} {
+    global flow delay_buffers
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        set options [list -buffer_cell $flow(clock_delay_buffer) -location $location \
+            -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers]
+        if {$pin ne ""} {
+            insert_buffer -net [[$pin getNet] getName] -load_pins [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] {*}$options
+        } else {
+            insert_buffer -net [$net getName] {*}$options
+        }
+        incr delay_buffers
+    }
+}
+
+# Two passes: a nominal step per buffer first, then the measured one
+proc balance_gates {target} {
+    global gates step delayed
+    set block [ord::get_db_block]
+    foreach pass {1 2} {
+        set before {}
+        foreach {name registers} $gates {
+            set inst [$block findInst $name]
+            set lag [expr {$target - [mean_arrival $registers]}]
+            dict set before $name $lag
+            set count [expr {$pass == 1 ? int(floor($lag / $step)) : int(floor($lag / $step + 0.5))}]
+            if {$count <= 0} continue
+            set pin [$inst findITerm CLK]
+            lassign [$pin getAvgXY] found x y
+            insert_delays "" $pin $count [list [microns $x] [microns $y]]
+            dict incr delayed $name $count
+            dict set added $name $count
+        }
+        retime
+        if {$pass == 1 && [info exists added]} {
+            set shifted 0.0
+            set buffers 0
+            dict for {name count} $added {
+                set lag [expr {$target - [mean_arrival [dict get $gates $name]]}]
+                set shifted [expr {$shifted + [dict get $before $name] - $lag}]
+                incr buffers $count
+            }
+            set step [expr {$shifted / $buffers}]
+        }
+        unset -nocomplain added
+    }
+}
+
+proc gate_lags {target} {
+    global gates
+    set lags {}
+    foreach {name registers} $gates {
+        lappend lags [expr {$target - [mean_arrival $registers]}]
+    }
+    return $lags
+}
+
+estimate_parasitics -placement
+set free_root [$block findNet clk]
+set free_registers [branch_registers $free_root]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set registers [branch_registers $output]
+    if {[llength $registers]} { lappend gates [$inst getName] $registers }
+}
+sta::worst_slack -max
+set step $flow(clock_delay_step)
+set delay_buffers 0
+set delayed {}
+set free_median [median_arrival $free_registers]
+set lags_before [gate_lags $free_median]
+
+# Free registers' tree delayed towards the latest branches
+set latest [expr {$free_median - [tcl::mathfunc::min {*}$lags_before]}]
+set free_shift [expr {$latest - $flow(clock_branch_tolerance) - $free_median}]
+set free_delays 0
+if {$free_shift > 0} {
+    set free_delays [expr {int(floor($free_shift / $step + 0.5))}]
+    set clk_regs [$block findNet clk_regs]
+    if {$clk_regs eq "NULL"} { flow_fail "no clk_regs net below the clock root" }
+    lassign [driver_location $clk_regs] found x y
+    insert_delays $clk_regs "" $free_delays [list [microns $x] [microns $y]]
+    retime
+}
+set target [median_arrival $free_registers]
+balance_gates $target
+set lags_after [gate_lags $target]
+set free_median_after $target
 
 # ------------------------------------------------------------------
 # Constraints on the built tree
@@ -296,7 +438,7 @@ estimate_parasitics -placement
 # Placement was repaired with scan_en and test_mode held constant, so
 # their nets still drive every scan flip-flop and clock gate unbuffered.
 # Free, they would start from slews of tens of nanoseconds.
-tee -variable design_log [list repair_design -verbose]
+tee -variable design_log [list repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin) -verbose]
 detailed_placement
 estimate_parasitics -placement
 
@@ -341,6 +483,13 @@ foreach clock {clk pclk} {
         puts $report [format "  %-5s %-5s mean register arrival %7.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
     }
 }
+puts $report "Gated branches against the free registers' median arrival at SS"
+puts $report [format "  %-28s %7.1f ps before, %7.1f ps after" "free registers' median" $free_median $free_median_after]
+puts $report [format "  %-28s %7.1f to %6.1f ps before" "gate branch lag" [tcl::mathfunc::min {*}$lags_before] [tcl::mathfunc::max {*}$lags_before]]
+puts $report [format "  %-28s %7.1f to %6.1f ps after" "gate branch lag" [tcl::mathfunc::min {*}$lags_after] [tcl::mathfunc::max {*}$lags_after]]
+puts $report [format "  %-28s %7d at the free tree's root" "delay buffers" $free_delays]
+puts $report [format "  %-28s %7d on %d of %d gates, %.1f ps each" "delay buffers" [expr {$delay_buffers - $free_delays}] \
+    [dict size $delayed] [expr {[llength $gates] / 2}] $step]
 puts $report "Macro clock pins, arrival at SS"
 foreach {name net distance} $macro_leaves {
     set vertex [lindex [[get_pins $name/clk] vertices] 0]

@@ -45,7 +45,7 @@ set repair_log ""
 set repaired_overflow {}
 if {$needed} {
     set before [master_counts]
-    tee -variable design_log [list repair_design -verbose]
+    tee -variable design_log [list repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin) -verbose]
     # Hold repair on the routed parasitics stalled for over ten minutes
     # in one iteration, after the setup pass, in every run on this block
     # (-max_iterations does not bound it). Hold is repaired at the clock

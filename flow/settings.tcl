@@ -36,8 +36,9 @@ set flow(input_strip)      8.64    ;# west edge to the first macro column, port 
 set flow(apb_band)         10.8    ;# north edge to the run buffers, APB registers
 set flow(run_channel)      21.6    ;# between the run buffer columns, leaf queues
 set flow(bank_gap)         2.16    ;# between back-to-back bank pairs
-set flow(index_channel)    8.64    ;# between the two index buffers
-set flow(tie_zone)         25.92   ;# inner corner to the index buffers, tie resolver
+set flow(index_channel)    10.8    ;# between the two index buffers
+set flow(index_inset)      4.32    ;# south and east core edges to the index buffers
+set flow(tie_band)         21.6    ;# inner corner to the bank row, tie resolver
 
 # Units counted in each arm for the starting budget
 set flow(arm_units) {
@@ -83,6 +84,7 @@ set flow(pin_layer_v)      M5      ;# pins on north, south and notch south edges
 # ------------------------------------------------------------------
 
 set flow(place_density)    0.62
+set flow(port_buffer)      BUFx4_ASAP7_75t_L
 set flow(place_setup_margin) -50     ;# placed WNS at SS, ideal clocks (run K1)
 set flow(estimate_fanout)  200     ;# nets left out of the congestion estimate
 set flow(estimate_rounds)  1       ;# rip-up rounds of the estimate
@@ -107,6 +109,10 @@ set flow(clock_buffers)      {BUFx12f_ASAP7_75t_L}
 set flow(clock_root_buffer)  BUFx16f_ASAP7_75t_L
 set flow(cluster_size)       20      ;# sinks per leaf buffer
 set flow(cluster_diameter)   50      ;# um
+set flow(tree_delay_derate)  1.0     ;# share of the builder's own balancing buffers
+set flow(clock_delay_buffer) BUFx2_ASAP7_75t_L
+set flow(clock_delay_step)   20      ;# ps per delay buffer at SS, first guess
+set flow(clock_branch_tolerance) 25  ;# ps, latest gated branch over the target
 
 # Repair after the tree, at SS for setup and at SS and FF for hold.
 # Hold at FF falls by 33 ps from the tree to the extracted block (run
@@ -115,6 +121,12 @@ set flow(cluster_diameter)   50      ;# um
 set flow(cts_setup_margin)   50      ;# run K1
 set flow(cts_hold_margin)    10
 set flow(buffer_limit)       30      ;# percent of instances that repair may add
+
+# Electrical repair keeps this share of each pin's slew and load limit
+# in hand, because routed wires on the gathered output's wide nets came
+# out up to 37% slower than their estimate (run R4).
+set flow(slew_margin)        20      ;# percent
+set flow(cap_margin)         10      ;# percent
 
 # ------------------------------------------------------------------
 # Global route
@@ -132,6 +144,15 @@ set flow(antenna_rounds)     3
 set flow(route_threads)      8
 set flow(route_iterations)   64
 set flow(route_drc_limit)    0
+
+# ------------------------------------------------------------------
+# Engineering change on the routed block
+# ------------------------------------------------------------------
+
+# Hold repair on the extracted block, at SS and FF, keeping setup
+set flow(eco_hold_margin)    5       ;# ps
+set flow(eco_setup_margin)   0       ;# ps
+set flow(eco_buffer_limit)   2       ;# percent of instances
 
 # ------------------------------------------------------------------
 # Finishing

@@ -27,6 +27,16 @@ name  = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
 # ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Bounding box of the L outline at 53% starting utilization of the
+# FAN_IN 7 netlist: 203.04 um square less a 99.36 um notch (run P8)
+[[goal]]
+figure = "die_area_um2"
+max    = 41225.2
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

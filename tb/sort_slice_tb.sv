@@ -40,6 +40,7 @@ module sort_slice_tb;
     localparam int MERGE_CYCLES_LIMIT = 600;
     localparam int LATENCY_LIMIT      = 12;
     localparam int ERROR_LIMIT        = 20;
+    localparam int BATCH_NUMBERS      = 65536;
 
     // ------------------------------------------------------------------
     // Run options
@@ -2295,6 +2296,109 @@ module sort_slice_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Run wrap
+    // ------------------------------------------------------------------
+
+    // The sign-off bench holds twelve runs and repeats each one for every
+    // mutant, so this run is left out of design.json and started by make
+    // wrap-test instead.
+    localparam int WRAP_BEFORE  = 7;
+    localparam int WRAP_AFTER   = 9;
+    localparam int WRAP_SIZE    = 12;
+    localparam int WRAP_COLUMNS = 2;
+
+    bit wrap_counting;
+    int wrap_crossing_requests;
+    int wrap_after_requests;
+
+    // Requests accepted once batch 0 has started: those of batch 65,535,
+    // and those of the batches after the wrap
+    task automatic count_wrap_requests(batch zero);
+        while (wrap_counting) begin
+            @(clk_sample);
+            if (rst_n && suffix_req_valid && suffix_req_ready && zero.number >= 0) begin
+                if (int'(suffix_req_batch) == BATCH_NUMBERS - 1)
+                    wrap_crossing_requests++;
+                else if (int'(suffix_req_batch) < WRAP_AFTER)
+                    wrap_after_requests++;
+            end
+        end
+    endtask
+
+    task automatic test_wrap();
+        batch near[$];
+        batch last;
+        batch zero;
+        int   plan[$];
+        int   fillers;
+        int   expected_after;
+        set_stalls(0, 0, 0, 0, 100, 0, 2);
+        report_watch = 1'b1;
+
+        // Single-record batches up to WRAP_BEFORE short of the wrap
+        fillers = BATCH_NUMBERS - WRAP_BEFORE;
+        for (int i = 0; i < fillers; i++) begin
+            while (ingest_queue.size() >= 4)
+                @(clk_sample);
+            send(random_batch(1, 1, 1, 1'b0, 0, 0, 0));
+        end
+
+        // Tie batches on both sides of the wrap. Each repeats the records
+        // and rows of the one before with every suffix inverted, so an
+        // answer taken from a neighbour's table reverses its groups.
+        plan = '{2, 3, 1, 4, 2};
+        near.push_back(planned_batch(WRAP_SIZE, WRAP_COLUMNS, plan, 3, 0));
+        for (int i = 1; i < WRAP_BEFORE + WRAP_AFTER; i++)
+            near.push_back(near[i-1].twin(rng, fan_in));
+        last = near[WRAP_BEFORE - 1];
+        zero = near[WRAP_BEFORE];
+        expected_after = 0;
+        for (int i = WRAP_BEFORE; i < near.size(); i++)
+            expected_after += near[i].request_rows.size();
+
+        // Slow answers keep the groups of batch 65,535 open while batch 0
+        // arrives. Batch 0's last record waits until 65,535 has reported,
+        // and batch 1's until 0 has, so each report can be read.
+        set_stalls(0, 0, 0, 0, 100, 30, 60);
+        report_watch           = 1'b0;
+        wrap_crossing_requests = 0;
+        wrap_after_requests    = 0;
+        wrap_counting          = 1'b1;
+        fork
+            count_wrap_requests(zero);
+        join_none
+        run_gate = fillers + (WRAP_BEFORE + 1) * WRAP_SIZE - 1;
+        foreach (near[i])
+            send(near[i]);
+
+        // Answers naming batch 0, or 65,535 with one bit flipped, are dropped.
+        foreign_responses(last, zero, 0);
+        `WAIT_UNTIL(outputs_started > last.ordinal, 20000, "the output of batch 65535")
+        expect_report(last);
+        run_gate = fillers + (WRAP_BEFORE + 2) * WRAP_SIZE - 1;
+
+        // Answers naming batch 65,535, or 0 with one bit flipped, are dropped.
+        foreign_responses(zero, last, 1);
+        `WAIT_UNTIL(outputs_started > zero.ordinal, 20000, "the output of batch 0")
+        expect_report(zero);
+        run_gate     = -1;
+        report_watch = 1'b1;
+        wait_drained(20000);
+        wrap_counting = 1'b0;
+        expect_report(near[near.size() - 1]);
+
+        if (last.number != BATCH_NUMBERS - 1 || zero.number != 0)
+            fail($sformatf("setup: batches %0d and %0d on either side of the wrap", last.number, zero.number));
+        if (wrap_crossing_requests == 0)
+            fail("setup: no suffix request of batch 65535 was accepted after batch 0 started");
+        if (wrap_after_requests != expected_after)
+            fail($sformatf("%0d suffix requests named batches 0 to %0d, %0d expected", wrap_after_requests,
+                           WRAP_AFTER - 1, expected_after));
+        $display("WRAP %0d batches, %0d requests of batch 65535 after batch 0 started, %0d requests of batches 0 to %0d",
+                 started_count, wrap_crossing_requests, wrap_after_requests, WRAP_AFTER - 1);
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
 
@@ -2409,6 +2513,7 @@ module sort_slice_tb;
             "config":     time_limit_us = 40;
             "hazards":    time_limit_us = 30;
             "errors":     time_limit_us = 30;
+            "wrap":       time_limit_us = 1500;
             "workload":   time_limit_us = 40;
             "merge":      time_limit_us = 30;
             default:      time_limit_us = 60;
@@ -2451,6 +2556,7 @@ module sort_slice_tb;
             "hazards":     fork test_hazards();     join
             "latency":     fork test_latency();     join
             "errors":      fork test_errors();      join
+            "wrap":        fork test_wrap();        join
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
