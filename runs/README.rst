@@ -46,6 +46,10 @@ R5    Hold margin 35 ps, K1 margins tree      -          -         -65.3     -  
 S2    Frozen RTL, FAN_IN 6          synthesis -          -         -         -                  -     6,108      4e4d735
 S2    Frozen RTL, FAN_IN 7          synthesis -          -         -         -                  -     6,459      4e4d735
 S2    Frozen RTL, FAN_IN 8          synthesis -          -         -         -                  -     6,796      4e4d735
+P6    FAN_IN 7, R4 floorplan        placement -216.6     -21,924.5 -         3 (2 / 0)          -     -          15d2308
+P7    Index buffers under the row   placement 4.5        0.0       16.8      0 (0 / 0)          -     -          work tree
+P8    Tie band 21.6 um              placement 18.3       0.0       16.7      0 (0 / 0)          -     -          b947a64
+T2    Gated branches balanced       tree      51.0       0.0       6.2 FF    -                  -     17,481     b947a64
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -62,5 +66,7 @@ S2    Frozen RTL, FAN_IN 8          synthesis -          -         -         -  
 - Run R1: route_r1.rst
 - Runs R2 and R3: route_r3.rst
 - Run T1: cts_t1.rst
+- Run T2: cts_t2.rst
+- Runs P6 to P8: floorplan_f1.rst
 - Runs R4, the sign-off run, and R5: route_r4.rst
 - Run K1, correlation and stage margins: correlation_k1.rst

@@ -1,11 +1,11 @@
 ..
    ------------------------------------------------------------------
-   floorplan_f1.rst    Floorplan for fan-in 7, runs P6 and P7
+   floorplan_f1.rst    Floorplan for fan-in 7, runs P6 to P8
    ------------------------------------------------------------------
 
 =====================================
-Runs P6 and P7: Floorplan for Fan-in 7
-=====================================
+Runs P6 to P8: Floorplan for Fan-in 7
+====================================
 
 1. Cause
 ========
@@ -80,7 +80,12 @@ Run    Floorplan                         WNS (ps)   TNS (ps)   Overflow
 ====== ================================= ========== ========== ===========
 P6     Run R4's, sized for FAN_IN 7      -216.6     -21,924.5  3 (2 / 0)
 P7     Index buffers under the bank row  4.5        0.0        0 (0 / 0)
+P8     As P7, tie band 21.6 um           18.3       0.0        0 (0 / 0)
 ====== ================================= ========== ========== ===========
+
+Run P8 answers the floorplan's review (Sort Slice Design Review, section
+3): the tie resolver's band grew from 16.2 to 21.6 um, which leaves 36 um
+under the bank row, and the index channel from 8.64 to 10.8 um.
 
 The placed cells of each gather unit in run P7 are listed below (10th to
 90th percentile of the cell origins, um).
