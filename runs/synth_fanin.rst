@@ -95,3 +95,7 @@ Control mutants caught 18 of 20      70%
 
 The two control survivors are the same tie-resolver slot-7 mutants as in
 run M4.
+
+The RTL is frozen again at commit 15d2308, which holds ``FAN_IN`` 7 and
+the testbench's expected ``PARAMETERS`` value. Apart from the parameter,
+rtl/ is unchanged since commit 514a882.

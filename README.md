@@ -82,10 +82,52 @@ Other targets:
 | `make layer-rc`   | Fits per-layer unit R and C from the routed block into flow/layer_rc.tcl |
 | `make margin-check` | Each stage's setup slack against its margin          |
 | `make clock-check` | Insertion delay and skew of each clock on the routed block |
+| `make handoff`    | Hand-off views from the final database, then their read-back check |
+| `make handoff-check-fails` | The read-back check must fail on three broken copies of the abstract |
+| `make wrap-test`  | Testbench run `wrap` across the batch-number wrap (Verilator) |
+| `make wrap-test-fails` | The wrap run must fail on a copy whose batch counter wraps at 65,535 |
+| `make runs-pictures` | Reduced layout pictures and the unit-coloured placement picture for runs/ |
 | `scripts/xcheck.sh` | Four-state simulation: no control output unknown after reset |
 
 Each own check has a `-fails` twin that must fail on a planted fault.
 `build/` holds every built file. It may be a link to a cache folder.
+
+The batch number wrap is checked by the testbench run `wrap`, which counts
+65,545 batches from the core reset and keeps suffix requests open while
+the batch number passes from 65,535 to 0. It is not in the sign-off bench,
+which holds twelve runs and repeats each one for every mutant. `make
+wrap-test` builds the testbench with Verilator under build/wrap and runs
+it in about two minutes, most of it the build, and CI runs it with its
+planted fault (`make wrap-test-fails`).
+
+## Hand-off Views
+
+`make handoff`, which `make signoff` also runs, writes the views below
+into build/sort_slice/handoff/ from the final database and the sign-off
+constraints, and reads them back. The read-back check fails on a port that
+is missing from the abstract or a model, has the wrong direction, or lies
+on another edge or layer than in the layout, and `make handoff-check-fails`
+shows it failing on three broken copies of the abstract. Each timing model
+is written at one corner in an OpenROAD session of its own, from the
+functional constraints without driving cells or loads. Figures that depend
+on an SRAM are estimates, because the kit gives the macros a typical view
+only. One SPEF serves all three corners, since the kit has one set of
+extraction rules.
+
+| View | File | Use |
+|---|---|---|
+| Layout | sort_slice.gds | Stream of the block for the top-level merge |
+| Abstract | sort_slice.lef | Placement and routing at the top: pins by edge and layer, obstructions by layer |
+| Netlist | sort_slice.v | Top-level simulation, timing and equivalence, without taps and filler |
+| Physical netlist | sort_slice_physical.v | LVS and power connection, with taps, filler and supply pins |
+| Parasitics | sort_slice.spef | Flat timing of the block at SS, TT and FF |
+| Constraints | sort_slice_func.sdc, sort_slice_shift.sdc | Each mode as signed off, self-contained |
+| Timing models | sort_slice_ss.lib, sort_slice_tt.lib, sort_slice_ff.lib | Block timing at the top, functional mode |
+
+The technology set-up that goes with them is flow/platform.tcl (the
+technology view built from the kit), flow/dont_use.txt (the don't-use list
+with a reason for each entry) and flow/layer_rc.tcl (per-layer unit R and C
+fitted to the extraction by scripts/correlate_rc.py).
 
 ## Tools
 
@@ -104,12 +146,15 @@ also needs rumur (Debian package).
 
 ## RTL Freeze
 
-The RTL is frozen at commit d7d21ac, whose rtl/ folder is unchanged since
-commit 514a882 (`pready` from the APB reset synchronizer's second stage).
-Run R4 built and signed off that RTL. An RTL change from here on needs a
-reason from a report, a review or a failing test. At 53% starting
-utilization the frozen netlist gives a die of 196.56 um square less a
-96.12 um square notch (29,396.8 um2, core L at 52.5%).
+The RTL is frozen again at commit 15d2308, which sets `FAN_IN` to 7, the
+legal fan-in whose synthesized count (48,068 cells) lies nearest the
+planned 48,000 (run S2). Apart from that parameter, rtl/ is unchanged
+since commit 514a882. The whole testbench, coverage and mutants pass at
+`FAN_IN` 7. An RTL change from here on needs a reason from a report, a
+review or a failing test. At 53% starting utilization the frozen netlist
+gives a die of 203.04 um square less a 99.36 um notch (bounding box
+41,225.2 um2, which sign-off reports as die_area_um2 and the configuration
+holds as a goal, and 31,352.8 um2 of L), with the core L at 52.7%.
 
 ## Status
 
