@@ -22,7 +22,8 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # budget below, so that its tree to every scan flip-flop is checked at
 # the shift period. Shift paths are then timed through the SI pins and
 # capture paths through the D pins, both at 10 ns.
-# Test mode passes both reset pins straight through and opens the clock gates.
+# Test mode passes both reset pins straight through. The clock gates'
+# test enable is scan_en, so the gates open while it is high.
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------

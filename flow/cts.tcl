@@ -74,9 +74,14 @@ proc driver_location {net} {
     return {}
 }
 
-# Each macro goes on its nearest leaf net of the register tree, so it
-# is clocked like the registers around it.
+# Each macro gets a leaf buffer of its own beside its clock pin, driven
+# from the net above its nearest register leaf, so it is clocked like
+# the registers around it. Hung on the leaf net itself, the run buffers'
+# SRAMs lay 40 to 46 um from the leaf's driver and were clocked up to
+# 90 ps after its registers (run T2), and that wire's estimate before
+# routing was the one most off at the merge leaves' fill paths (run K1).
 set macro_leaves {}
+set macro_buffers 0
 foreach {pin root_name} $macro_pins {
     set root [$block findNet $root_name]
     if {$root eq "NULL"} { flow_fail "clock net $root_name is gone after the tree" }
@@ -94,9 +99,19 @@ foreach {pin root_name} $macro_pins {
         }
     }
     if {$best eq ""} { flow_fail "no register leaf below $root_name for [[$pin getInst] getName]" }
-    $pin connect $best
-    lappend macro_leaves [[$pin getInst] getName] [$best getName] [microns $best_distance]
+    set parent ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+    }
+    if {$parent eq "" || $parent eq "NULL"} { flow_fail "leaf [$best getName] has no buffer driving it" }
+    $pin connect $parent
+    insert_buffer -net [$parent getName] -load_pins [list [[$pin getInst] getName]/clk] \
+        -buffer_cell [lindex $flow(clock_buffers) 0] -location [list [microns $pin_x] [microns $pin_y]] \
+        -buffer_name macro_clock_$macro_buffers -net_name macro_clock_net_$macro_buffers
+    incr macro_buffers
+    lappend macro_leaves [[$pin getInst] getName] [$parent getName] [microns $best_distance]
 }
+detailed_placement
 
 # ------------------------------------------------------------------
 # Gated branches against the free tree
@@ -494,7 +509,7 @@ puts $report "Macro clock pins, arrival at SS"
 foreach {name net distance} $macro_leaves {
     set vertex [lindex [[get_pins $name/clk] vertices] 0]
     set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
-    puts $report [format "  %-34s %7.1f ps  on %-30s %6.1f um away" $name [sta::time_sta_ui $arrival] $net $distance]
+    puts $report [format "  %-34s %7.1f ps  below %-30s leaf %5.1f um away" $name [sta::time_sta_ui $arrival] $net $distance]
 }
 puts $report "After the tree"
 puts $report "  $tree_size"
