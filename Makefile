@@ -8,7 +8,7 @@ CONFIG  := signoff/$(DESIGN).toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all test ci ci-flow signoff slvt-final slvt-fails early lock xcheck xcheck-fails
+.PHONY: all test ci ci-flow signoff slvt-final slvt-fails early lock xcheck xcheck-fails eco-hold
 
 all: test
 
@@ -105,6 +105,15 @@ signoff: final
 			&& echo "PASS $$check" || { echo "FAIL $$check, see $(BUILD)/signoff/$$check.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hold repair on the extracted routed block, with an incremental route
+# of the touched nets, into 5_eco.odb in place of the eco stage's copy.
+# Outside the default flow: its detailed route visits every tile and
+# takes as long as the first route.
+eco-hold: route
+	cd $(BUILD)/$(DESIGN) && FLOW_BUILD=$$PWD PLATFORM_DIR=$$PWD/platform/asap7 FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit -threads $(THREADS) $(CURDIR)/flow/eco_hold.tcl > logs/eco_hold.log 2>&1 \
+		|| { tail -30 logs/eco_hold.log; exit 1; }
 
 # SLVT share of the routed block
 slvt-final: final

@@ -468,6 +468,24 @@ Clock    Insertion at SS    Skew at SS     Insertion at FF    Skew at FF
 ``pclk`` 200 ps             60 ps          120 ps             40 ps
 ======== ================== ============== ================== ==============
 
+The timing exceptions inside one clock are listed below with their reason
+and the check that stands for them. The crossings between ``clk`` and
+``pclk`` are bounded by one period of the faster clock in each mode and
+checked by sign-off's crossing check.
+
+=================================== ========= ============================================= ==========================================
+Exception                           Where     Reason                                        Check that stands for it
+=================================== ========= ============================================= ==========================================
+No hold from ``rst_n``, ``presetn`` ``func``  Asserted asynchronously, and reaching only    Sign-off's crossing check (scheme reset,
+                                              the first stage of each reset synchronizer    first stages only); testbench run
+                                                                                            ``reset_width``
+Setup multiplier 8, hold 7 from     Flow      ``scan_en`` changes only at the 10 ns shift   Sign-off's ``shift`` mode, which times
+``scan_en``                                   clock, with a 5 ns input budget               ``scan_en`` as a data input, 5 ns budget
+No setup from ``test_mode``         Flow      ``test_mode`` is static while a clock runs    Both sign-off modes hold ``test_mode`` by
+                                                                                            case analysis, so no signed-off path
+                                                                                            starts there
+=================================== ========= ============================================= ==========================================
+
 9. Test
 =======
 
