@@ -34,7 +34,7 @@ model = ["rtl/macros/fakeram7_128x64.v"]
 # FAN_IN 7 netlist: 203.04 um square less a 99.36 um notch (run P8)
 [[goal]]
 figure = "die_area_um2"
-max    = 41225.2
+max    = 41225.25
 
 # ------------------------------------------------------------------
 # Modes
@@ -65,6 +65,14 @@ from   = ["presetn"]
 to     = ["u_apb_reset_sync.stage1", "u_apb_reset_to_core.stage1"]
 modes  = ["func"]
 reason = "APB reset, asserted asynchronously at the pin and released through two stages in each domain (Sort Slice Interface, section 4.1)"
+
+# In the shift mode scan_en is free, so the reset muxes of the D paths
+# are live, and test mode takes each reset pin past its synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test mode resets both domains' registers straight from the reset pins, past the synchronizers; the tester holds rst_n and presetn high while it shifts and changes them only between capture pulses (Sort Slice Integration Notes, section 6.2)"
 
 [[crossing]]
 scheme = "synchroniser"
