@@ -189,6 +189,28 @@ Each is given as above, with the run that found it.
      - The repair constraints keep the hold check on both pins; the
        functional mode alone leaves it out.
      - The ``shift`` mode of the sign-off run
+   * - LR-3
+     - With ``scan_en`` free in ``shift``, so that its tree is timed there,
+       the reset muxes in front of the D pins are live, and test mode takes
+       ``rst_n`` and ``presetn`` past their synchronizers into the other
+       domain's registers: 142 crossings with no entry (run R6).
+     - Low
+     - The tester holds both reset pins high while it shifts and changes
+       them only between capture pulses. The crossings are listed for the
+       ``shift`` mode under scheme ``other`` with that rule.
+     - The crossing check of the sign-off run (10 of 10 items on run R6's
+       build)
+   * - LR-4
+     - The clock stage balanced the gated branches on the placement
+       estimate. After routing, branches behind an ``ICGx1`` with a long
+       first net came out late (the payload loader's input gate slews
+       119.5 ps at SS), and the bank write branches that had got delay
+       buffers became the latest registers: hold -44.7 ps at FF and
+       ``clk`` skew 111.9 ps at SS (run R6).
+     - High
+     - Open. The gates' drive and the branches' first buffer placement are
+       to be fixed, and the balance judged on routed clock wires.
+     - Clock tree check and hold in the sign-off run
 
 3. Review of the Floorplan for Fan-in 7
 =======================================

@@ -50,6 +50,10 @@ P6    FAN_IN 7, R4 floorplan        placement -216.6     -21,924.5 -         3 (
 P7    Index buffers under the row   placement 4.5        0.0       16.8      0 (0 / 0)          -     -          work tree
 P8    Tie band 21.6 um              placement 18.3       0.0       16.7      0 (0 / 0)          -     -          b947a64
 T2    Gated branches balanced       tree      51.0       0.0       6.2 FF    -                  -     17,481     b947a64
+R6    FAN_IN 7, balanced branches   placement 18.3       0.0       16.7      0 (0 / 0)          -     -          b947a64
+R6    FAN_IN 7, balanced branches   tree      52.1       0.0       6.1 FF    -                  -     17,490     0e6619f
+R6    FAN_IN 7, balanced branches   global    50.2       0.0       -29.6     0 (0 / 0)          -     17,509     0e6619f
+R6    FAN_IN 7, balanced branches   extracted 11.7       0.0       -44.7 FF  -                  0     17,509     872027c
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -70,3 +74,5 @@ T2    Gated branches balanced       tree      51.0       0.0       6.2 FF    -  
 - Runs P6 to P8: floorplan_f1.rst
 - Runs R4, the sign-off run, and R5: route_r4.rst
 - Run K1, correlation and stage margins: correlation_k1.rst
+- Run R6, the first sign-off run at FAN_IN 7: route_r6.rst
+- Run R6, correlation and stage margins: correlation_r6.rst

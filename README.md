@@ -7,52 +7,66 @@ compare-select nodes (seven inputs, `FAN_IN` 7, legal from 4 to 12), resolves eq
 prefixes with key suffixes fetched from the neighbouring column buffer, and
 streams up to four payload columns out in sorted order through a
 bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
-L-shaped outline.
+L-shaped outline. The block is not signed off: its latest whole sign-off
+run (R6) failed on hold after routing, clock skew, clock slew at TT, a few
+data slews and one unbuffered scan port, all listed in signoff/pending.
+No release has been declared.
 
 ![Sort slice, routed](runs/final.png)
 
-The picture shows the routed block of run R4: the run buffers in the
-north-west arm, the index buffers under the notch, and the row of eight
-gather banks across the south arm. The key-suffix pins lie on the notch's
-west and south edges.
+The picture shows the routed block of run R6: the run buffers in the
+north-west arm, the row of eight gather banks across the south arm under
+the tie resolver's band, and the index buffers at the east end of the band
+under the row, beside the scheduler. The key-suffix pins lie on the notch's
+west and south edges, and the gathered output on the south edge.
 
 ## Targets
 
 The table gives each target of the specification against its measured
 figure and the run that measured it. The runs are recorded in runs/. Run
-R4 built the block with `make signoff` from a clean checkout of commit
-d7d21ac, to GDS, and ran the whole sign-off command on it in both modes
-at SS, TT and FF. The block is not signed off. Run R4 ended in SIGNOFF
-FAIL, with 24 checks passed and slack, clocks and electrical failed. Every
-miss is listed in signoff/pending with its figure, so the same run would
-now read SIGNOFF OPEN.
+R6 built the block with `make` from a clean checkout, through the scan
+stitch at commit b947a64, through detailed route at 0e6619f, and the
+engineering change report, the final stage, the whole sign-off command
+(both modes at SS, TT and FF) and the project's own checks at 872027c,
+whose stages are those of 0e6619f. Sign-off ended in SIGNOFF FAIL, with 22
+checks passed. Its two failures outside the pending list, the shift-mode
+reset crossings and the die area goal's rounding, were mended in the
+configuration at 1119817 and pass on run R6's build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +28.8 ps extracted (flow constraints); sign-off setup passes in both modes at SS, TT and FF | R4 |
-| Hold at SS, TT and FF | >= 0 | -31.5 ps at FF, 260 endpoints, -0.92 ns in all; -19.7 ps at SS (3 endpoints) | R4 |
-| APB clock, asynchronous | 100 MHz | met; crossings pass | R4 |
-| Scan shift | 100 MHz, 8 chains | 7 chains of 1,226 or 1,227 on clk, 1 of 119 on pclk, ordered by clock leaf; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R4 |
-| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R4, CI |
-| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | testbench workload |
-| Batch interval, 512 rows in one run, 1 column | <= 600 cycles | 530 cycles (merge_cycles) | testbench merge |
-| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | C1, CI |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | M4 |
-| Starting utilization | 53% | 52.5% of the core L (north-west arm 48.9%, south 55.2%; 60% limit per arm) | R4 floorplan |
-| SLVT share | <= 28% of instances | 0.1% of 47,553 instances after routing | R4 |
-| Instances | about 48,000 | 39,862 after synthesis, 53,087 routed with taps and 5,782 hold buffers | R4 |
-| Static IR drop per rail | <= 3% | passes (static, sign-off ir check) | R4 |
-| Layer RC correlation | within 10% a layer | M2 to M6 within 3.6%; M7 (0.6% of the wire) 10.7% high in capacitance, so the file is fitted again to run R4 | R4, K1 |
-| Global-route against extracted slack | within 40 ps, 500 endpoints | 21 of 500 endpoints beyond 40 ps (-71.5 to +48.3 ps); mean +5.8 ps | R4, K1 |
-| Stage setup margins | derived and met | derived from run K1: -50, 50 and 50 ps; run R4 missed placement (-117.9 ps) and met the tree (60.4) and global route (57.0) | K1 |
-| Clock insertion and skew | limits of the specification, section 8 | clk 265.7 to 394.1 ps at SS (skew 128.4, limit 100) and 163.2 to 255.5 ps at FF (92.3, limit 70); pclk 13.2 and 9.4 ps skew, within limits | R4 |
-| Die outline | 53% starting utilization | 196.56 um square less a 96.12 um notch, 29,396.8 um2 | R4 floorplan |
-| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF FAIL in run R4 (24 checks passed; slack, clocks and electrical failed), OPEN with the rows now in signoff/pending | R4 |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +11.7 ps at SS, +239.7 at TT, +309.0 at FF (func); shift +2.27 ns at SS | R6 |
+| Hold at SS, TT and FF | >= 0 | open: -36.9 ps at SS (143 endpoints), -34.3 at TT (165), -44.7 at FF (356) | R6 |
+| APB clock, asynchronous | 100 MHz | met; crossings pass | R6 |
+| Scan shift | 100 MHz, 8 chains | 7 chains of 1,420 or 1,421 on clk, 1 of 119 on pclk, ordered by clock leaf; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R6 |
+| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R6, CI |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | R6, S2 |
+| Batch interval, 512 rows in one run, 1 column | <= 600 cycles | 530 cycles (merge_cycles) | S2 |
+| Batch number wrap | 65,535 to 0 with suffix traffic in flight | 65,545 batches, 176 suffix requests, 0 errors; fails on a counter wrapping at 65,535 | `make wrap-test`, CI |
+| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | R6, S2 |
+| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | R6, S2 |
+| Instances | about 48,000 | 48,068 after synthesis at `FAN_IN` 7 (nearest of 4 to 12); 56,394 placed and 62,046 with taps after routing | S2, R6 |
+| Starting utilization | 53%, each arm <= 60% | 52.7% of the core L; north-west arm 56.2%, south 51.8% | P8 |
+| Die outline | 53% starting utilization | 203.04 um square less a 99.36 um notch: bounding box 41,225.2 um2 (die_area_um2, a goal), L 31,352.8 um2 | P8, R6 |
+| Placed setup | >= -50 ps (placement margin) | +18.3 ps, overflow 0 | P8, R6 |
+| SLVT share | <= 28% of instances | 0.0% (27 of 56,394) | R6 |
+| Static IR drop per rail | <= 3% | 1.49% (10.4 mV) on the worse rail | R6 |
+| Power | reported | 68.7 mW at TT, func, workload activity (53.4 mW of it SRAM estimates) | R6 |
+| Layer RC correlation | within 10% a layer | every layer within 5.8% | R6 |
+| Global-route against extracted slack | within 40 ps, 500 endpoints | open: 17 of 500 beyond 40 ps (-74.3 to +49.7 ps) | R6 |
+| Stage setup margins | met at each stage | placement 18.3 (-50), tree 52.1 (50), global route 50.2 (50) ps | R6 |
+| Clock insertion and skew | specification, section 8 | open: clk 300.4 to 412.3 ps at SS (skew 111.9, limit 100), 186.1 to 266.3 ps at FF (80.1, limit 70); pclk skew 11.2 and 7.7 ps | R6 |
+| Clock slew at TT | <= 60 ps | open: 61.3 ps at 8 of 10,062 pins | R6 |
+| Data slew at SS | <= 0.32 ns | open: 0.357 ns at 8 pins | R6 |
+| Port buffers | every port | open: scan_in[7] only | R6 |
+| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | R6 |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF FAIL in run R6; with the configuration of 1119817 the same block would read OPEN, every miss being in signoff/pending | R6 |
 
-Since run R4, flow/settings.tcl carries the stage margins that run K1
-derived, and flow/layer_rc.tcl is fitted to run R4's extraction. That flow
-has been run only through the clock tree (run R5, with a hold margin of
-35 ps that ran out of buffers), not to GDS.
+Closed since run R4: the size (`FAN_IN` 7), the floorplan for it, the
+port buffers but one, the placement margin, the layer RC, the shift-mode
+timing of `scan_en`, and most data and clock slew. Open: hold after
+routing, `clk` skew, the global-route slack correlation, eight clock pins
+and eight data pins over their slew limits, and `scan_in[7]`'s buffer.
 
 ## Use
 
@@ -82,6 +96,7 @@ Other targets:
 | `make layer-rc`   | Fits per-layer unit R and C from the routed block into flow/layer_rc.tcl |
 | `make margin-check` | Each stage's setup slack against its margin          |
 | `make clock-check` | Insertion delay and skew of each clock on the routed block |
+| `make eco-hold`   | Hold repair on the routed block with an incremental route, outside the default flow |
 | `make handoff`    | Hand-off views from the final database, then their read-back check |
 | `make handoff-check-fails` | The read-back check must fail on three broken copies of the abstract |
 | `make wrap-test`  | Testbench run `wrap` across the batch-number wrap (Verilator) |
@@ -158,10 +173,12 @@ holds as a goal, and 31,352.8 um2 of L), with the core L at 52.7%.
 
 ## Status
 
-The flow runs from synthesis to GDS in its own stages, and run R4 took
-the block through the whole sign-off command. Setup closes at every corner.
-Open items are listed in signoff/pending and in the run records, the main
-ones being hold after routing (-31.5 ps at FF), which no stage after the
-global route repairs, the spread of the `clk` tree between gated and
-free branches, slew on the gathered output's wide nets, and the input
-ports that reach logic without a buffer.
+The flow runs from synthesis to GDS in its own stages, and run R6 took
+the `FAN_IN` 7 block through the whole sign-off command. Setup closes at
+every corner in both modes, and every physical check passes. The open
+items are in signoff/pending and in the run record of R6, the main one
+being hold after routing: the clock stage balances its gated branches on
+the placement estimate, and after routing the bank write branches came out
+late. The hold repair on the routed block (`make eco-hold`) works up to its
+incremental detailed route, which visits every tile and takes as long as
+the first route, so it is not yet part of `make signoff`.
