@@ -75,7 +75,8 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run signoff/sort_slice.toml --only lock,design,bench,coverage,mutants`.
-CI (`.ci/run`) then runs the four-state X check (`make xcheck xcheck-fails`)
+CI (`.ci/run`) then runs the four-state X check (`make xcheck xcheck-fails`),
+the batch-number wrap run (`make wrap-test wrap-test-fails`)
 and the flow through global placement and the scan stitch, with the
 placement checks, the early sign-off of the placed database and the
 floorplan and scan check with its planted failures (`make ci-flow`).
