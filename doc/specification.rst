@@ -411,10 +411,11 @@ Gather logic    Band under the bank row, west of the index buffers: the
 APB registers   Under the north edge
 =============== =============================================================
 
-The tie resolver's band is 16.2 um tall, which leaves 41 um under the bank
-row at ``FAN_IN`` 7. That band holds the index buffers (21.6 um tall, 4.3 um
-from the south and east core edges) and about 2,400 um2 of synthesized
-gather logic, which is below 40% of its area west of the index buffers.
+The tie resolver's band is 21.6 um tall (about 1,000 um2 of tie resolver
+at 47% of its area), which leaves 36 um under the bank row at ``FAN_IN`` 7.
+That band holds the index buffers (21.6 um tall, 4.3 um from the south and
+east core edges, 10.8 um apart) and about 2,400 um2 of synthesized gather
+logic, which is about 44% of its area west of the index buffers.
 The scheduler therefore has room beside both the index buffers that it
 reads and the reorder buffer that it fills, and the gathered output's
 registers lie against the south pins, which are centred on the band's part
