@@ -50,7 +50,7 @@ set_false_path -setup -from [get_ports test_mode]
 
 # scan_en switches only between shift and capture, at the 10 ns test
 # clock of the shift mode, which times it as a data input with 5 ns of
-# input delay. Its tree to all 8,700 scan flip-flops gets the same
+# input delay. Its tree to all 10,062 scan flip-flops (run R6) gets the same
 # budget here: eight core periods less the same input delay. The hold
 # multiplier keeps the hold check at the launch edge.
 set_input_delay {*}$core -max 5000 [get_ports scan_en]

@@ -31,6 +31,26 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# The RTL instantiates the smallest gate. Driving the wire to its
+# branch's first buffer, it gave 119.5 ps of slew at the payload
+# loader's input branch (run R6), over the clock pins' limit, and a
+# branch delay that moved with the route. Every gate takes the drive of
+# the clock gate cell named in the settings, in the same flavour.
+set gate_master [[ord::get_db] findMaster $flow(clock_gate_cell)]
+if {$gate_master eq "NULL"} { flow_fail "no master $flow(clock_gate_cell)" }
+set resized_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^ICG} $master] || $master eq $flow(clock_gate_cell)} continue
+    if {![$inst swapMaster $gate_master]} { flow_fail "[$inst getName] cannot take $flow(clock_gate_cell)" }
+    incr resized_gates
+}
+detailed_placement
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
@@ -280,7 +300,8 @@ set leaf_window 4
 
 proc chain_order {chain} {
     set block [ord::get_db_block]
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [$block findNet "scan_in_buffered_$chain"]
+    if {$net eq "NULL"} { flow_fail "no scan_in_buffered_$chain net after the port buffer" }
     set names {}
     while 1 {
         set next ""
@@ -391,7 +412,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     if {[lsort $order] ne [lsort $names]} { flow_fail "chain $chain lost flip-flops in the new order" }
 
     # Scan inputs onto the new predecessors, scan_out onto the new last
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [$block findNet "scan_in_buffered_$chain"]
     foreach name $order {
         set inst [$block findInst $name]
         set scan_input [$inst findITerm SI]
@@ -486,6 +507,7 @@ write_clocks $build_dir/reports/cts_clocks.rpt
 
 set report [open $build_dir/reports/cts.rpt w]
 puts $report "Clock tree"
+puts $report [format "  %-28s %6d clock gates resized" $flow(clock_gate_cell) $resized_gates]
 set final_counts [master_counts]
 foreach master [lsort [dict keys $final_counts]] {
     if {[lsearch -exact [concat $flow(clock_buffers) $flow(clock_root_buffer)] $master] < 0} continue

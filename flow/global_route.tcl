@@ -46,10 +46,9 @@ set repaired_overflow {}
 if {$needed} {
     set before [master_counts]
     tee -variable design_log [list repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin) -verbose]
-    # Hold repair on the routed parasitics stalled for over ten minutes
-    # in one iteration, after the setup pass, in every run on this block
-    # (-max_iterations does not bound it). Hold is repaired at the clock
-    # tree only, and the routed hold is reported.
+    # Setup alone here: in one call with the setup pass, hold repair
+    # stalled for over ten minutes in one iteration (run R1). Hold is
+    # repaired in a pass of its own below.
     tee -variable repair_log [list repair_timing -setup -setup_margin $flow(grt_setup_margin) \
         -max_buffer_percent $flow(buffer_limit) -verbose]
     detailed_placement
@@ -63,6 +62,32 @@ if {$needed} {
     estimate_parasitics -global_routing
     set after [master_counts]
 }
+
+# ------------------------------------------------------------------
+# Hold on routed parasitics
+# ------------------------------------------------------------------
+
+# The clock tree's repair sees the clock wires' placement estimate, and
+# the branches fed by the tree's longest wires come out up to 25 ps
+# later at FF once routed (run R6), so the hold that the tree stage
+# repaired is lost at the gated branches' registers. Hold is repaired
+# again here on the global route's parasitics. The repair routes the
+# nets that it changes as it goes, and only the nets that legalization
+# moves are routed again after it: routed anew, the clock nets took
+# other paths, and hold moved by up to 22 ps (trial G1).
+set hold_before [slack_lines]
+set hold_counts [master_counts]
+set hold_start [clock seconds]
+tee -variable hold_log [list repair_timing -hold -hold_margin $flow(grt_hold_margin) -setup_margin 0 \
+    -max_buffer_percent $flow(grt_hold_buffer_limit) -verbose]
+set hold_seconds [expr {[clock seconds] - $hold_start}]
+global_route -start_incremental
+detailed_placement
+tee -variable router_log [list global_route -end_incremental -verbose \
+    -congestion_report_file $build_dir/reports/grt_congestion_hold.rpt]
+set hold_overflow [route_overflow $router_log]
+estimate_parasitics -global_routing
+set hold_after_counts [master_counts]
 
 # ------------------------------------------------------------------
 # Antennas
@@ -101,13 +126,24 @@ if {$needed} {
 } else {
     puts $report "Repair not needed"
 }
+puts $report "Hold repair"
+foreach line $hold_before { puts $report "  before $line" }
+dict for {master count} $hold_after_counts {
+    set was [expr {[dict exists $hold_counts $master] ? [dict get $hold_counts $master] : 0}]
+    if {$count != $was} { puts $report [format "  %-28s %+6d" $master [expr {$count - $was}]] }
+}
+foreach line [split $hold_log "\n"] {
+    if {[regexp {RSZ-00(46|47|59|60|62|64)|[Ii]nserted [0-9]+} $line]} { puts $report "  [string trim $line]" }
+}
+lassign $hold_overflow total horizontal vertical
+puts $report [format "  route overflow %d (%d horizontal, %d vertical)" $total $horizontal $vertical]
+puts $report [format "  repair %d s" $hold_seconds]
 puts $report "Final"
 puts $report "  [size_line]"
 foreach line [slack_lines] { puts $report "  $line" }
 puts $report "  [limit_line]"
 puts $report [format "  antenna nets %d" $antenna_nets]
-puts $report [format "  setup margin %d ps, hold margin %d ps (hold not repaired here)" \
-    $flow(grt_setup_margin) $flow(grt_hold_margin)]
+puts $report [format "  setup margin %d ps, hold margin %d ps" $flow(grt_setup_margin) $flow(grt_hold_margin)]
 close $report
 puts [exec cat $build_dir/reports/grt.rpt]
 

@@ -107,6 +107,7 @@ set flow(corners) {
 set flow(clock_wire_layer)   M5      ;# clock wire estimate, 19 ohm/um against 51 stock
 set flow(clock_buffers)      {BUFx12f_ASAP7_75t_L}
 set flow(clock_root_buffer)  BUFx16f_ASAP7_75t_L
+set flow(clock_gate_cell)    ICGx3_ASAP7_75t_R  ;# every clock gate, before the tree
 set flow(cluster_size)       20      ;# sinks per leaf buffer
 set flow(cluster_diameter)   50      ;# um
 set flow(tree_delay_derate)  1.0     ;# share of the builder's own balancing buffers
@@ -134,14 +135,18 @@ set flow(cap_margin)         10      ;# percent
 
 set flow(route_adjustment)   0.25    ;# M2 to M7 capacity held back
 set flow(grt_setup_margin)   50      ;# run K1
-set flow(grt_hold_margin)    5       ;# reported only, see global_route.tcl
+# Hold is repaired again on the global route's parasitics. Hold at FF
+# fell by 17 ps from global route to extraction in run R6, part of it
+# the noise of routing the clock anew (trial G1), so 15 ps are kept.
+set flow(grt_hold_margin)    15
+set flow(grt_hold_buffer_limit) 5    ;# percent of instances
 set flow(antenna_rounds)     3
 
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
 
-set flow(route_threads)      8
+set flow(route_threads)      10
 set flow(route_iterations)   64
 set flow(route_drc_limit)    0
 

@@ -321,6 +321,20 @@ dict for {chain entry} $chains {
     }
     if {[llength [$net getITerms]]} { flow_fail "scan_in\[$chain\] already has loads" }
 
+    # The place stage buffers every data port, but the scan ports gain
+    # their loads only here, so each scan_in gets its buffer beside its
+    # pin now (run R6 left scan_in[7] driving a flip-flop directly).
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$input_buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$input_buffer findITerm Y] connect $net
+    lassign [port_center "scan_in\[$chain\]"] pin_x pin_y
+    set core [$block getCoreArea]
+    set x [expr {min(max([dbu $pin_x], [$core xMin]), [$core xMax] - [[$input_buffer getMaster] getWidth])}]
+    set y [expr {min(max([dbu $pin_y], [$core yMin]), [$core yMax] - [[$input_buffer getMaster] getHeight])}]
+    $input_buffer setLocation $x $y
+    $input_buffer setPlacementStatus PLACED
+
     set hops 0.0
     set longest_hop 0.0
     set previous [port_center "scan_in\[$chain\]"]
