@@ -54,6 +54,9 @@ R6    FAN_IN 7, balanced branches   placement 18.3       0.0       16.7      0 (
 R6    FAN_IN 7, balanced branches   tree      52.1       0.0       6.1 FF    -                  -     17,490     0e6619f
 R6    FAN_IN 7, balanced branches   global    50.2       0.0       -29.6     0 (0 / 0)          -     17,509     0e6619f
 R6    FAN_IN 7, balanced branches   extracted 11.7       0.0       -44.7 FF  -                  0     17,509     872027c
+G1    ICGx3 gates, scan_in buffers  tree      58.3       0.0       9.4 FF    -                  -     17,474     9684278
+G1    Hold at global route, 10 ps   global    50.1       0.0       10.0 FF   0 (0 / 0)          -     17,530     9684278
+G1    Hold at global route, 15 ps   global    50.1       0.0       14.4 FF   0 (0 / 0)          -     17,595     9684278
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -76,3 +79,4 @@ R6    FAN_IN 7, balanced branches   extracted 11.7       0.0       -44.7 FF  -  
 - Run K1, correlation and stage margins: correlation_k1.rst
 - Run R6, the first sign-off run at FAN_IN 7: route_r6.rst
 - Run R6, correlation and stage margins: correlation_r6.rst
+- Trial G1, clock gates and hold at global route: grt_g1.rst
