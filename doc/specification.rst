@@ -47,7 +47,9 @@ Registers        ``apb_registers``   none                      APB slave, crossi
 Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
 ``sram_128x64`` around the macros, ``clock_gate`` around ``ICGx1_ASAP7_75t_R``,
 ``sync_cell`` for a two-stage synchronizer and ``reset_sync`` for a reset. The
-RTL instantiates no other kit cell.
+RTL instantiates no other kit cell. The clock stage resizes every clock gate
+to ``ICGx3_ASAP7_75t_R`` before it builds the tree, since the smallest gate
+gave its branch's first buffer 119.5 ps of slew at TT (run R6).
 
 2.2 Batch pipeline
 ------------------
@@ -492,7 +494,9 @@ No setup from ``test_mode``         Flow      ``test_mode`` is static while a cl
 
 Scan is full. After the floorplan an odb script swaps every ``DFFHQN`` for
 ``SDFH``, and after global placement a second script stitches eight chains by
-location: seven on ``clk``, balanced within 5%, and one on ``pclk``. Once the
+location: seven on ``clk``, balanced within 5%, and one on ``pclk``. Each
+``scan_in`` port drives its chain through a buffer beside its pin, placed in
+the stitch, where the scan ports first gain loads. Once the
 clock tree is built, each chain keeps its flip-flops and ports but visits
 them by clock leaf, from the latest arrival to the earliest, so that few scan
 connections need hold buffers. ``SDFH``
@@ -629,10 +633,20 @@ reorder slot is occupied          for 64 cycles within a 512-row batch
 The flow through global placement runs in CI and is judged by the placed
 slack, the congestion estimate and the layout picture. The later stages
 are the clock tree with setup and hold repair at SS and FF, global route
-with setup repair, detailed route, the OpenRCX extraction of the routed
-block with its timing at both corners, and fill with the GDS. Repair on the
-extracted block is held back, because its incremental detailed route
-rerouted the whole block. Each stage saves its database and is run again only when its scripts,
+with setup repair and then hold repair on the routed parasitics (15 ps of
+margin, with only the nets that legalization moves routed again, trial G1),
+detailed route, hold repair on the OpenRCX extraction of the routed block
+at both corners by flavour swaps, and fill with the GDS. The swaps give a
+cell on the data path of each endpoint that misses hold by 5 ps a slower
+flavour (LVT or SLVT to RVT), one cell an endpoint in each of six rounds,
+and only where the cell keeps 30 ps of setup slack at SS and its nets keep
+within 256 ps of slew; a swap that costs more is undone. The flavours share
+footprint and pins, so no wire moves. On run R6's routed block the swaps
+took hold from -35.3 to -21.3 ps at SS and from -44.7 to -35.6 ps at FF
+with setup unchanged (trial E1). Repair by buffers on the extracted block
+(``make eco-hold``) is held back from the default flow, because its
+incremental detailed route visits every tile and takes as long as the first
+route. Each stage saves its database and is run again only when its scripts,
 settings or inputs change. The runs that
 changed the design are recorded in the run folder. The first placement put
 97% of the global-route overflow on the reorder buffer's slot selection,

@@ -57,6 +57,7 @@ R6    FAN_IN 7, balanced branches   extracted 11.7       0.0       -44.7 FF  -  
 G1    ICGx3 gates, scan_in buffers  tree      58.3       0.0       9.4 FF    -                  -     17,474     9684278
 G1    Hold at global route, 10 ps   global    50.1       0.0       10.0 FF   0 (0 / 0)          -     17,530     9684278
 G1    Hold at global route, 15 ps   global    50.1       0.0       14.4 FF   0 (0 / 0)          -     17,595     9684278
+E1    Flavour swaps on R6's block   extracted 11.7       0.0       -35.6 FF  -                  -     -          work tree
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -80,3 +81,4 @@ G1    Hold at global route, 15 ps   global    50.1       0.0       14.4 FF   0 (
 - Run R6, the first sign-off run at FAN_IN 7: route_r6.rst
 - Run R6, correlation and stage margins: correlation_r6.rst
 - Trial G1, clock gates and hold at global route: grt_g1.rst
+- Trial E1, hold repair by flavour swaps on the routed block: eco_e1.rst
