@@ -23,8 +23,10 @@ slower flavour changes a cell's delay and nothing of the routing.
 2. Stage
 ========
 
-``flow/eco.tcl`` now extracts the routed block on copies of its wires (the
-router's patches stay), reads the SPEF at SS and FF, and lists the
+``flow/eco.tcl`` now extracts the routed block in a session of its own
+(extraction rewrites the wires that it reads and drops the router's
+patches), reads the untouched routed database and the SPEF at SS and FF,
+and lists the
 endpoints that miss hold by the flow's 5 ps margin, FF first. For each
 endpoint it finds the worst hold path again, walks its data path from the
 start point (an input port or the launching register's clock pin) to the
@@ -41,7 +43,10 @@ ends below the margin.
 =================================
 
 Run R6's ``5_route.odb`` and its SPEF from the engineering change stage
-(the same extraction), 4 threads, outside ``make``.
+(the same extraction), 4 threads, outside ``make``. In these first two
+tries the stage extracted on copies of the wires in its own session; that
+left the extraction's segments in the written database, so the extraction
+moved to a session of its own before the stage was run again.
 
 The first version took the clock source port, which begins every register
 path's pins, for an input start point, and swapped clock tree buffers
