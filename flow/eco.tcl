@@ -6,7 +6,8 @@
 # SS or FF by the flow's constraints gets a slower flavour (LVT or SLVT
 # to RVT) on a cell of its data path, one cell an endpoint a round. The
 # flavours of a cell share its footprint and pins, so no wire moves and
-# nothing is routed again. A buffer-inserting repair needs an
+# nothing is routed again. Drivers of nets over their slew limit then
+# get a faster flavour where hold allows. A buffer-inserting repair needs an
 # incremental detailed route, which visits every tile and takes as long
 # as the first route (make eco-hold, outside this flow).
 
@@ -210,6 +211,77 @@ while {$rounds < $flow(eco_swap_rounds)} {
     if {!$swapped} break
 }
 
+# ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+# Nets whose slew at SS breaks its limit get a faster flavour on their
+# driver (RVT to LVT, LVT to SLVT), where hold through it keeps the
+# margin at both corners; run R7's route left the payload loader's write
+# data to the banks up to 66 ps over the limit, on nets that the global
+# route had within it.
+proc slew_drivers {} {
+    tee -quiet -variable text [list report_check_types -max_slew -violators]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [$driver instance]
+            dict set drivers [sta::get_full_name $inst] [list $inst $driver]
+        }
+    }
+    return $drivers
+}
+
+proc faster {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} { return "" }
+    set target ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]
+    if {[[ord::get_db] findMaster $target] eq "NULL"} { return "" }
+    return $target
+}
+
+# Worst hold slack, in ps, through a pin at either corner
+proc hold_room {pin} {
+    global flow
+    set room 1e9
+    foreach corner [dict keys $flow(corners)] {
+        set end [lindex [sta::find_timing_paths -path_delay min -scenes $corner -through $pin \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$end eq ""} continue
+        set room [expr {min($room, [sta::time_sta_ui [$end slack]])}]
+    }
+    return $room
+}
+
+set slew_before [sta::max_slew_violation_count]
+set speedups {}
+set slew_undone 0
+foreach round {1 2} {
+    set changed 0
+    dict for {name entry} [slew_drivers] {
+        lassign $entry inst driver
+        set db_inst [sta::sta_to_db_inst $inst]
+        set master [[$db_inst getMaster] getName]
+        if {[regexp {^ICG} $master] || [[$db_inst getMaster] isBlock]} continue
+        set target [faster $master]
+        if {$target eq ""} continue
+        replace_cell $inst $target
+        if {[hold_room $driver] < $flow(eco_hold_margin)} {
+            replace_cell $inst $master
+            incr slew_undone
+            continue
+        }
+        lappend speedups [list $round $name $master $target]
+        incr changed
+    }
+    puts "eco: slew round $round, $changed drivers made faster"
+    if {!$changed} break
+}
+
 # The routed wires are unchanged; the swaps change masters only
 write_db $build_dir/5_eco.odb
 
@@ -217,6 +289,8 @@ write_paths $build_dir/reports/eco_paths.rpt
 set channel [open $build_dir/reports/eco_swaps.rpt w]
 puts $channel "# round corner endpoint instance from to"
 foreach swap $swaps { puts $channel [join $swap " "] }
+puts $channel "# slew: round instance from to"
+foreach swap $speedups { puts $channel "slew [join $swap " "]" }
 close $channel
 
 # ------------------------------------------------------------------
@@ -236,6 +310,12 @@ dict for {pair count} $by_master { puts $report [format "  %-52s %5d" $pair $cou
 puts $report [format "  %d cells in %d rounds, %d swaps undone, %d endpoints left without a cell to swap" \
     [llength $swaps] $rounds $undone $unmended]
 puts $report [format "  hold margin %d ps, setup room kept %d ps" $flow(eco_hold_margin) $flow(eco_swap_setup_room)]
+puts $report "Faster drivers on nets over their slew limit"
+set by_master {}
+foreach swap $speedups { dict incr by_master "[lindex $swap 2] -> [lindex $swap 3]" }
+dict for {pair count} $by_master { puts $report [format "  %-52s %5d" $pair $count] }
+puts $report [format "  %d drivers, %d swaps undone for hold, slew misses %d before" \
+    [llength $speedups] $slew_undone $slew_before]
 puts $report "After the swaps"
 puts $report "  [size_line]"
 foreach line [slack_lines] { puts $report "  $line" }
