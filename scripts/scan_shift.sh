@@ -26,7 +26,9 @@ done
 chains=${chains:-$(dirname "$netlist")/reports/scan_chains.rpt}
 order=${chains%.rpt}.order
 platform=${PLATFORM_DIR:-build/sort_slice/platform/asap7}
-clock_gate=tests/cases/ICGx1_ASAP7_75t_R.v
+# Clock gate models: the RTL's gate and the drive that the clock stage
+# gives every gate
+clock_gates=(tests/cases/ICGx1_ASAP7_75t_R.v tests/cases/ICGx3_ASAP7_75t_R.v)
 
 stop() {
     echo "scan_shift: $1"
@@ -41,7 +43,7 @@ stop() {
 for tool in yosys iverilog vvp python3; do
     command -v "$tool" > /dev/null || stop "$tool not found"
 done
-for file in "$netlist" "$chains" "$order" "$clock_gate" tests/scan/scan_shift_tb.sv rtl/macros/*.v; do
+for file in "$netlist" "$chains" "$order" "${clock_gates[@]}" tests/scan/scan_shift_tb.sv rtl/macros/*.v; do
     [ -f "$file" ] || stop "missing $file"
 done
 shopt -s nullglob
@@ -55,8 +57,8 @@ mkdir -p "$out/lib"
 # Cell models
 # ------------------------------------------------------------------
 
-# read_liberty leaves out the clock gate, whose function is a state
-# table, so its model is taken from the test cases.
+# read_liberty leaves out the clock gates, whose function is a state
+# table, so their models are taken from the test cases.
 script=()
 for library in "${libraries[@]}"; do
     plain=$out/lib/$(basename "${library%.gz}")
@@ -74,10 +76,10 @@ yosys -q -l "$out/models.log" -p "${script[*]} write_verilog -noattr $out/cells.
 # ------------------------------------------------------------------
 
 python3 scripts/scan_shift.py bench --netlist "$netlist" --chains "$chains" --order "$order" \
-    --models "$out/cells.v" --extra "$clock_gate" rtl/macros/*.v --out "$out"
+    --models "$out/cells.v" --extra "${clock_gates[@]}" rtl/macros/*.v --out "$out"
 
 iverilog -g2012 -s scan_shift_tb -I "$out" -o "$out/shift.vvp" \
-    "$netlist" "$out/cells.v" "$out/stubs.v" "$clock_gate" rtl/macros/*.v tests/scan/scan_shift_tb.sv \
+    "$netlist" "$out/cells.v" "$out/stubs.v" "${clock_gates[@]}" rtl/macros/*.v tests/scan/scan_shift_tb.sv \
     > "$out/build.log" 2>&1 || { grep -iv "warning\|sorry" "$out/build.log" | head -20; stop "the bench does not build"; }
 
 start=$(date +%s)
