@@ -66,12 +66,14 @@ The slice relies on the rules below and does not check them.
 1.3 Build of These Notes
 ------------------------
 
-The figures below are from run R6, the latest whole sign-off run. It built
-the slice from a clean checkout through detailed route at commit 0e6619f
-and ran the sign-off command at commit 872027c, and ended in SIGNOFF FAIL.
-The slice is not signed off and no release has been declared. The netlist
-has 48,068 cells after synthesis and 56,394 placed cells after routing,
-without taps and fill. ``FAN_IN`` is 7 (Sort Slice Specification,
+The figures below are from run R7, pass B, the latest whole sign-off run.
+It built the slice from a clean checkout of commit 9684278 through detailed
+route, ran the engineering change and final stages at commit 914c4d1, and
+the sign-off command and the project's own checks at commit 2cc23e6, over
+the same build folder. It ended in SIGNOFF OPEN, with clock slew at TT on
+one leaf and data slew at SS on one net open. The slice is not signed off
+and no release has been declared. The netlist has 48,068 cells after
+synthesis and 63,187 instances after routing, with taps and without fill. ``FAN_IN`` is 7 (Sort Slice Specification,
 section 12).
 
 2. Outline and Pins
@@ -397,18 +399,18 @@ Load on ``gather_*``     10 fF, because the egress is farther away
 5.4 Slack as signed off
 -----------------------
 
-The worst slack of run R6 in each mode and corner is listed
+The worst slack of run R7 (pass B) in each mode and corner is listed
 below in ns, with propagated clocks on the extracted block.
 
 ====== ====== ======================== ========================
 Mode   Corner Setup                    Hold
 ====== ====== ======================== ========================
-func   SS     +0.012     -0.037
-func   TT     +0.240     -0.034
-func   FF     +0.309     -0.045
-shift  SS     +2.266    -0.037
-shift  TT     +2.793    -0.034
-shift  FF     +3.097    -0.045
+func   SS     +0.025                   +0.017
+func   TT     +0.236                   +0.011
+func   FF     +0.305                   +0.005
+shift  SS     +2.386                   +0.017
+shift  TT     +2.889                   +0.011
+shift  FF     +3.183                   +0.005
 ====== ====== ======================== ========================
 
 6. Scan
@@ -470,8 +472,10 @@ after 119. With ``test_mode`` high, a low reset pin resets its domain's
 registers at the next capture edge, past the synchronizer. Capture is
 timed at 10 ns alone.
 
-The shift simulation of run R6's final netlist, which shifts a pattern
-through each chain with cells from the SS Liberty, gave a pass on all eight chains.
+Each ``scan_in`` port enters its chain through a buffer beside its pin.
+The shift simulation of run R7's final netlist (pass B), which shifts a
+pattern through each chain with cells from the SS Liberty and models of
+both clock gate drives, gave a pass on all eight chains.
 
 6.3 Timing of scan_en
 ---------------------
@@ -516,9 +520,12 @@ Activity                     Run ``workload``, whole run of
 Parasitics                   Extracted, with the sign-off loads
 SRAM power added             1.6 mW a ``fakeram_256x64``, 1.0 mW a
                              ``fakeram7_128x64``, on top of their Liberty
-Total                        68.7 mW
-Macros                       53.4 mW
-Clock network                4.2 mW
+Total                        68.85 mW (run R7, pass B)
+Macros                       53.4 mW (32.2 mW from Liberty,
+                             21.2 mW added)
+Clock tree cells and gates   3.9 mW (tree and delay buffers,
+                             clock gates, from the sign-off
+                             instance table)
 Leakage                      1.9 mW
 ============================ ==========================================
 
@@ -529,13 +536,13 @@ The slice's share of the static drop budget is 3% of the supply on each
 rail, measured at the power of section 7.1 with each net fed at its M9
 pins as ideal sources (Sort Slice Specification, section 7). The drop of
 the top's grid and package adds to it, so the chip's budget must leave the
-slice these 3%. The results of run R6 are listed below.
+slice these 3%. The results of run R7 (pass B) are listed below.
 
 ====== ========================== ========================== ==========
 Rail   Drop (%)                   Drop (mV)                  Limit
 ====== ========================== ========================== ==========
-VDD    1.49     10.4      3%
-VSS    1.26     8.9      3%
+VDD    1.31                       9.16                       3%
+VSS    1.16                       8.1                        3%
 ====== ========================== ========================== ==========
 
 8. Hand-off Views

@@ -49,7 +49,7 @@ Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
 ``sync_cell`` for a two-stage synchronizer and ``reset_sync`` for a reset. The
 RTL instantiates no other kit cell. The clock stage resizes every clock gate
 to ``ICGx3_ASAP7_75t_R`` before it builds the tree, since the smallest gate
-gave its branch's first buffer 119.5 ps of slew at TT (run R6).
+gave its branch's first buffer 119.5 ps of slew at SS (run R6).
 
 2.2 Batch pipeline
 ------------------
@@ -430,6 +430,13 @@ macros' M4 supply pins, and an M8 and M9 mesh that carries the supply pins.
 Signals use M2 to M7. Static drop is held to 3% per rail, with 1.6 mW for
 each 256x64 macro and 1.0 mW for each 128x64 added to the workload's cell
 power.
+
+In run R7 the sign-off's power at TT in the ``func`` mode, with the
+activity of the bench's sustained workload run (``test=workload``, zero
+delay), was 68.85 mW, 53.4 mW of it the SRAMs' estimate. The static drop at
+that power, with each rail fed at its M9 pins, was 1.31% (9.16 mV) on VDD
+and 1.16% (8.1 mV) on VSS. Both rest on the SRAMs' typical-only views and
+the figures above, so they are estimates.
 
 8. Timing
 =========

@@ -58,6 +58,12 @@ G1    ICGx3 gates, scan_in buffers  tree      58.3       0.0       9.4 FF    -  
 G1    Hold at global route, 10 ps   global    50.1       0.0       10.0 FF   0 (0 / 0)          -     17,530     9684278
 G1    Hold at global route, 15 ps   global    50.1       0.0       14.4 FF   0 (0 / 0)          -     17,595     9684278
 E1    Flavour swaps on R6's block   extracted 11.7       0.0       -35.6 FF  -                  -     -          work tree
+R7    ICGx3, hold at global route   placement 18.3       0.0       16.7      0 (0 / 0)          -     -          9684278
+R7    ICGx3, hold at global route   tree      58.3       0.0       9.4 FF    -                  -     17,474     9684278
+R7    ICGx3, hold at global route   global    50.1       0.0       14.4 FF   0 (0 / 0)          -     17,595     9684278
+R7    ICGx3, hold at global route   extracted 25.4       0.0       -3.1 FF   -                  0     17,595     9684278
+R7    Hold swaps (pass A)           extracted 25.4       0.0       5.0 FF    -                  0     17,595     8697370
+R7    Hold and slew swaps (pass B)  extracted 25.4       0.0       5.0 FF    -                  0     17,595     914c4d1
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 2. Records
@@ -82,3 +88,5 @@ E1    Flavour swaps on R6's block   extracted 11.7       0.0       -35.6 FF  -  
 - Run R6, correlation and stage margins: correlation_r6.rst
 - Trial G1, clock gates and hold at global route: grt_g1.rst
 - Trial E1, hold repair by flavour swaps on the routed block: eco_e1.rst
+- Run R7, hold closed, and its two sign-off passes: route_r7.rst
+- Run R7, correlation and stage margins: correlation_r7.rst

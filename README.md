@@ -8,13 +8,16 @@ prefixes with key suffixes fetched from the neighbouring column buffer, and
 streams up to four payload columns out in sorted order through a
 bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
 L-shaped outline. The block is not signed off: its latest whole sign-off
-run (R6) failed on hold after routing, clock skew, clock slew at TT, a few
-data slews and one unbuffered scan port, all listed in signoff/pending.
+run (R7, pass B) ended in SIGNOFF OPEN, with setup and hold met at SS, TT
+and FF in both modes and every physical check passed, and two items open:
+clock slew at TT on six clock pins of one leaf, and data slew at SS on one
+net. Both are listed in signoff/pending. The project's own checks on clock
+skew (0.1 ps over at SS) and global-route slack correlation fail as well.
 No release has been declared.
 
 ![Sort slice, routed](runs/final.png)
 
-The picture shows the routed block of run R6: the run buffers in the
+The picture shows the routed block of run R7: the run buffers in the
 north-west arm, the row of eight gather banks across the south arm under
 the tie resolver's band, and the index buffers at the east end of the band
 under the row, beside the scheduler. The key-suffix pins lie on the notch's
@@ -24,49 +27,51 @@ west and south edges, and the gathered output on the south edge.
 
 The table gives each target of the specification against its measured
 figure and the run that measured it. The runs are recorded in runs/. Run
-R6 built the block with `make` from a clean checkout, through the scan
-stitch at commit b947a64, through detailed route at 0e6619f, and the
-engineering change report, the final stage, the whole sign-off command
-(both modes at SS, TT and FF) and the project's own checks at 872027c,
-whose stages are those of 0e6619f. Sign-off ended in SIGNOFF FAIL, with 22
-checks passed. Its two failures outside the pending list, the shift-mode
-reset crossings and the die area goal's rounding, were mended in the
-configuration at 1119817 and pass on run R6's build.
+R7 built the block with `make signoff` from a clean checkout of commit
+9684278 through detailed route. Its pass B then ran the engineering change
+stage (hold and slew repair by flavour swaps) and the final stage at
+commit 914c4d1, and the whole sign-off command (both modes at SS, TT and
+FF) and the project's own checks with `make signoff` from a clean checkout
+of commit 2cc23e6, over the same build folder: each stage is redone only
+when the content of its inputs changes, and those commits change no input
+of the stages before. Pass B ended in SIGNOFF OPEN: 25 checks passed, and
+clocks and electrical are open on items of the pending list.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +11.7 ps at SS, +239.7 at TT, +309.0 at FF (func); shift +2.27 ns at SS | R6 |
-| Hold at SS, TT and FF | >= 0 | open: -36.9 ps at SS (143 endpoints), -34.3 at TT (165), -44.7 at FF (356) | R6 |
-| APB clock, asynchronous | 100 MHz | met; crossings pass | R6 |
-| Scan shift | 100 MHz, 8 chains | 7 chains of 1,420 or 1,421 on clk, 1 of 119 on pclk, ordered by clock leaf; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R6 |
-| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R6, CI |
-| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | R6, S2 |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +25.4 ps at SS, +236.4 at TT, +305.3 at FF (func); shift +2.39 ns at SS | R7 B |
+| Hold at SS, TT and FF | >= 0 | met: +16.9 ps at SS, +10.6 at TT, +5.0 at FF, both modes | R7 B |
+| APB clock, asynchronous | 100 MHz | met; crossings pass | R7 B |
+| Scan shift | 100 MHz, 8 chains | 7 chains of 1,420 or 1,421 on clk, 1 of 119 on pclk, ordered by clock leaf, each entered through a port buffer; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R7 B |
+| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R7 B, CI |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | R7 B, S2 |
 | Batch interval, 512 rows in one run, 1 column | <= 600 cycles | 530 cycles (merge_cycles) | S2 |
 | Batch number wrap | 65,535 to 0 with suffix traffic in flight | 65,545 batches, 176 suffix requests, 0 errors; fails on a counter wrapping at 65,535 | `make wrap-test`, CI |
-| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | R6, S2 |
-| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | R6, S2 |
-| Instances | about 48,000 | 48,068 after synthesis at `FAN_IN` 7 (nearest of 4 to 12); 56,394 placed and 62,046 with taps after routing | S2, R6 |
+| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | R7 B, S2 |
+| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | R7 B, S2 |
+| Instances | about 48,000 | 48,068 after synthesis at `FAN_IN` 7 (nearest of 4 to 12); 63,187 with taps after routing | S2, R7 |
 | Starting utilization | 53%, each arm <= 60% | 52.7% of the core L; north-west arm 56.2%, south 51.8% | P8 |
-| Die outline | 53% starting utilization | 203.04 um square less a 99.36 um notch: bounding box 41,225.2 um2 (die_area_um2, a goal), L 31,352.8 um2 | P8, R6 |
-| Placed setup | >= -50 ps (placement margin) | +18.3 ps, overflow 0 | P8, R6 |
-| SLVT share | <= 28% of instances | 0.0% (27 of 56,394) | R6 |
-| Static IR drop per rail | <= 3% | 1.49% (10.4 mV) on the worse rail | R6 |
-| Power | reported | 68.7 mW at TT, func, workload activity (53.4 mW of it SRAM estimates) | R6 |
-| Layer RC correlation | within 10% a layer | every layer within 5.8% | R6 |
-| Global-route against extracted slack | within 40 ps, 500 endpoints | open: 17 of 500 beyond 40 ps (-74.3 to +49.7 ps) | R6 |
-| Stage setup margins | met at each stage | placement 18.3 (-50), tree 52.1 (50), global route 50.2 (50) ps | R6 |
-| Clock insertion and skew | specification, section 8 | open: clk 300.4 to 412.3 ps at SS (skew 111.9, limit 100), 186.1 to 266.3 ps at FF (80.1, limit 70); pclk skew 11.2 and 7.7 ps | R6 |
-| Clock slew at TT | <= 60 ps | open: 61.3 ps at 8 of 10,062 pins | R6 |
-| Data slew at SS | <= 0.32 ns | open: 0.357 ns at 8 pins | R6 |
-| Port buffers | every port | open: scan_in[7] only | R6 |
-| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | R6 |
-| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF FAIL in run R6; with the configuration of 1119817 the same block would read OPEN, every miss being in signoff/pending | R6 |
+| Die outline | 53% starting utilization | 203.04 um square less a 99.36 um notch: bounding box 41,225.2 um2 (die_area_um2, a goal), L 31,352.8 um2 | P8, R7 B |
+| Placed setup | >= -50 ps (placement margin) | +18.3 ps, overflow 0 | R7 |
+| SLVT share | <= 28% of instances | see runs/route_r7.rst (9 SLVT drivers added by the slew repair) | R7 B |
+| Static IR drop per rail | <= 3% | 1.31% (9.16 mV) on VDD, 1.16% (8.1 mV) on VSS | R7 B |
+| Power | reported | 68.85 mW at TT, func, workload activity (53.4 mW of it SRAM estimates) | R7 B |
+| Layer RC correlation | within 10% a layer | see runs/correlation_r7.rst | R7 B |
+| Global-route against extracted slack | within 40 ps, 500 endpoints | open: see runs/correlation_r7.rst | R7 B |
+| Stage margins | met at each stage | placement 18.3 (-50), tree 58.3 (50), global route 50.1 (50) ps | R7 |
+| Clock insertion and skew | specification, section 8 | see runs/route_r7.rst | R7 B |
+| Clock slew at TT | <= 60 ps | open: 81.9 ps at 6 of 10,062 pins, one leaf of the payload loader's input branch | R7 B |
+| Data slew at SS | <= 0.32 ns | open: 0.337 ns at 3 pins of one net (write data bit 6 to banks 0 and 4) | R7 B |
+| Port buffers | every port | met: 0 ports without a buffer | R7 B |
+| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | R7 B |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF OPEN in run R7, pass B | R7 B |
 
-Closed since run R4: the size (`FAN_IN` 7), the floorplan for it, the
-port buffers but one, the placement margin, the layer RC, the shift-mode
-timing of `scan_en`, and most data and clock slew. Open: hold after
-routing, `clk` skew, the global-route slack correlation, eight clock pins
-and eight data pins over their slew limits, and `scan_in[7]`'s buffer.
+Closed since run R6: hold at every corner (hold repair at global route on
+routed parasitics, then flavour swaps on the extracted block), the
+`scan_in` port buffers, most data slew (24 pins to 3 by faster drivers),
+and `clk` skew at FF. Open: clock slew at TT at one leaf whose 20 registers
+spread over 47 um, one data-slew net, `clk` skew at SS by 0.1 ps at the
+same leaf, and the global-route slack correlation.
 
 ## Use
 
@@ -174,12 +179,14 @@ holds as a goal, and 31,352.8 um2 of L), with the core L at 52.7%.
 
 ## Status
 
-The flow runs from synthesis to GDS in its own stages, and run R6 took
-the `FAN_IN` 7 block through the whole sign-off command. Setup closes at
-every corner in both modes, and every physical check passes. The open
-items are in signoff/pending and in the run record of R6, the main one
-being hold after routing: the clock stage balances its gated branches on
-the placement estimate, and after routing the bank write branches came out
-late. The hold repair on the routed block (`make eco-hold`) works up to its
-incremental detailed route, which visits every tile and takes as long as
-the first route, so it is not yet part of `make signoff`.
+The flow runs from synthesis to GDS in its own stages, and run R7 took
+the `FAN_IN` 7 block through the whole sign-off command with setup and
+hold met everywhere. The two sign-off items left open, clock slew at TT
+and one data-slew net, and the `clk` skew at SS of the project's clock
+check all sit at wires that the placement and tree left long: one clock
+leaf of the payload loader's input branch drives 20 registers up to 47 um
+away, and one write-data inverter drives two banks across the row. A
+smaller clock cluster for that branch and a stronger driver need a new
+tree and route. The hold repair by buffers on the routed block (`make
+eco-hold`) stays outside `make signoff`, because its incremental detailed
+route takes as long as the first route; hold is closed without it.
