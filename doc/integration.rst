@@ -268,23 +268,24 @@ macros.
 3.2 Insertion delay and skew
 ----------------------------
 
-The trees of run R6 are listed below, over every register and
-macro clock pin of each clock on the extracted block. The skew is the
-latest arrival less the earliest, and the mean arrival is the reference of
-the port budgets (section 5). The latest arrival and the skew are the
-tree's own, without derates. The limits give the latest arrival and the
-skew, as the Sort Slice Specification, section 8, sets them. It sets none
-at TT.
+The trees of run R7 (pass B) are listed below, over every register and
+macro clock pin of each clock on the extracted block, from the project's
+clock check (SS and FF) and the sign-off's port-skew items (mean arrival
+at every corner). The skew is the latest arrival less the earliest, and
+the mean arrival of the port registers is the reference of the port
+budgets (section 5). The latest arrival and the skew are the tree's own,
+without derates. The limits give the latest arrival and the skew, as the
+Sort Slice Specification, section 8, sets them. It sets none at TT.
 
 ======== ====== ======================== ========================= ==================== ===========
 Clock    Corner Mean arrival (ps)        Latest arrival (ps)       Skew (ps)            Limits (ps)
 ======== ====== ======================== ========================= ==================== ===========
-``clk``  SS     352.0       412.3   111.9   450 / 100
-``clk``  TT     264.4       not measured   not measured   none
-``clk``  FF     217.0       266.3   80.1   300 / 70
-``pclk`` SS     102.7      108.3  11.2  200 / 60
-``pclk`` TT     75.3      not measured  not measured  none
-``pclk`` FF     61.3      65.5  7.7  120 / 40
+``clk``  SS     331.7                    386.3                     100.1 (over)         450 / 100
+``clk``  TT     250.5                    not measured              not measured         none
+``clk``  FF     206.3                    248.1                     67.8                 300 / 70
+``pclk`` SS     104.4                    110.0                     11.3                 200 / 60
+``pclk`` TT     76.6                     not measured              not measured         none
+``pclk`` FF     62.4                     66.7                      7.8                  120 / 40
 ======== ====== ======================== ========================= ==================== ===========
 
 The Liberty models carry this insertion in their arcs, so the top balances
@@ -612,8 +613,8 @@ signal pin in the abstract or layout that the netlist lacks, VDD and VSS
 supply pins, obstructions on M1 to M9, and an abstract of the die's size.
 ``make handoff-check-fails`` requires the check to fail on three broken
 copies of the abstract, each on its named port alone. The check of the
-views of run R6 reported 828 ports checked against the abstract, the SS,
-TT and FF models and both modes' constraints, with none failed.
+views of run R7 (pass B) reported 828 ports checked against the abstract,
+the SS, TT and FF models and both modes' constraints, with none failed.
 
 9. Known Limits
 ===============
@@ -646,12 +647,17 @@ Test patterns                    None generated and no fault coverage given.
 Chain order                      Set again by each layout. The chain report
                                  and order file of each build are not
                                  among the hand-off views
-Sign-off                         Run R6: SIGNOFF FAIL, with open items
-                                 hold after routing, clk skew, clock slew at TT on 8 pins, data slew at SS on 8 pins, the buffer of scan_in[7], and the global-route slack correlation (signoff/pending)
+Sign-off                         Run R7, pass B: SIGNOFF OPEN, with clock
+                                 slew at TT on six pins of one leaf (81.9 ps)
+                                 and data slew at SS on one net (0.337 ns)
+                                 open; the project's clock check and
+                                 global-route slack check fail (signoff/pending)
+Hold margin                      +5.0 ps at FF inside the block; flat timing
+                                 at a top may read a few picoseconds less
 ================================ ==============================================
 
-After run R4 the open items were hold after routing (-31.5 ps at FF),
-``clk`` skew above its limit at SS and FF, clock slew at TT, data slew on
-the gathered output's drivers, and input ports without a buffer. Run P7
-gave every data port a buffer. The state of each is in the sign-off
+After run R6 the open items were hold after routing (-44.7 ps at FF),
+``clk`` skew at SS and FF, clock slew at TT, data slew on the banks' write
+data, and the buffer of ``scan_in[7]``. Run R7 closed hold at every corner,
+the port buffer and ``clk`` skew at FF, and left the items in the sign-off
 row above.
