@@ -93,7 +93,7 @@ Other targets:
 | `make model`      | Murphi models and the cycle-level scheduler model      |
 | `make synth`      | Synthesis in OpenROAD-flow-scripts                     |
 | `make place`      | Floorplan, power grid, scan swap and global placement  |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | Scan stitch, clock tree, global route, detailed route, extracted timing of the routed block, fill and GDS |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `final` | Scan stitch, clock tree, global route with setup and hold repair, detailed route, hold and slew repair by flavour swaps on the extracted routed block, fill and GDS |
 | `make signoff`    | Everything to GDS, the whole sign-off run, then the project's own checks |
 | `make check-floorplan` | The floorplan and scan chain targets on the stitched database |
 | `make scan-shift` | Shift simulation through every chain of a netlist (`SCAN_NETLIST`) |
