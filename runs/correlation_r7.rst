@@ -57,9 +57,29 @@ enables of the leaf slots (worst ``g_leaf[1].u_leaf/g_slot[2]``, 132.6 ps
 estimated against 194.5 ps extracted) and the leaves' occupancy, fill and
 read-request registers. The optimistic side, led by the scheduler's read
 address and tag registers, now stays within +32.7 ps. The layer RC agrees,
-so the unit RC of the wires is not the cause. The clock arrival at the
-gates and at the run buffers' SRAMs, whose read data the leaves take,
-remains the first suspect; it was not measured in this run.
+so the unit RC of the wires is not the cause.
+
+The worst of them was timed again at SS with the functional constraints,
+once on the global route's parasitics (``5_grt.odb``) and once on the
+extraction (``final.odb``), both after the build. The clock is not the
+cause: the launching register's clock arrives 28.6 ps later in the
+estimate, and the gate's clock pin 23.2 ps later, so the clocks account
+for 5.4 ps of the 61.9. The data path takes 55.9 ps of it, spread over its
+cells, because the estimate loads the nets more heavily than the
+extraction finds::
+
+                                            global route   extracted
+    out_entry[21]/QN (SDFHx1)  load, delay   15.8 fF 149.4   13.3 fF 135.6 ps
+    g_node[4] _1401_ (AND2x2)   load, delay    6.1 fF  44.0    3.8 fF  38.7 ps
+    g_leaf[1] _2736_ (NAND2x1)  load, delay    5.2 fF  37.5    3.9 fF  30.3 ps
+    clk port net                load           10.4 fF         6.6 fF
+    data arrival at the gate's ENA             1277.2 ps       1192.7 ps
+    slack                                      132.6 ps        194.5 ps
+
+Short nets inside the merge tree carry 20 to 60% more capacitance in the
+global route's estimate than in the extraction, so the next step is the
+global route's wire length on short nets (its length per gcell against
+the routed length), not the clock.
 
 3. Stage Margins
 ================

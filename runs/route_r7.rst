@@ -199,5 +199,7 @@ the earliest register, a free merge leaf register, at 286.2 ps.
 - Drive the write data of banks 0 and 4 from a stronger inverter or a
   buffer near the row before routing (the global route held the net
   within its margin, the routed net did not).
-- Find the cause of the merge leaves' pessimistic estimate (the clock
-  arrival at the slot gates and the run buffers' SRAMs before routing).
+- The merge leaves' pessimistic estimate: the global route's estimate
+  loads short nets of the merge tree with 20 to 60% more capacitance than
+  the extraction (runs/correlation_r7.rst); compare its wire length per
+  net with the routed length.

@@ -57,7 +57,7 @@ clocks and electrical are open on items of the pending list.
 | Static IR drop per rail | <= 3% | 1.31% (9.16 mV) on VDD, 1.16% (8.1 mV) on VSS | R7 B |
 | Power | reported | 68.85 mW at TT, func, workload activity (53.4 mW of it SRAM estimates) | R7 B |
 | Layer RC correlation | within 10% a layer | every layer within 7.0% (M6 C +7.0%) | R7 B |
-| Global-route against extracted slack | within 40 ps, 500 endpoints | open: 34 of 500 beyond 40 ps (-61.9 to +32.7 ps), all pessimistic ones in the merge leaves | R7 B |
+| Global-route against extracted slack | within 40 ps, 500 endpoints | open: 34 of 500 beyond 40 ps (-61.9 to +32.7 ps), all pessimistic ones in the merge leaves, where the estimate loads short nets more than the extraction | R7 B |
 | Stage margins | met at each stage | placement 18.3 (-50), tree 58.3 (50), global route 50.1 (50) ps | R7 |
 | Clock insertion and skew | specification, section 8 | open: clk 286.2 to 386.3 ps at SS (skew 100.1, limit 100), 180.3 to 248.1 ps at FF (67.8, limit 70); pclk skew 11.3 and 7.8 ps | R7 B |
 | Clock slew at TT | <= 60 ps | open: 81.9 ps at 6 of 10,062 pins, one leaf of the payload loader's input branch | R7 B |
