@@ -94,6 +94,153 @@ proc driver_location {net} {
     return {}
 }
 
+# ------------------------------------------------------------------
+# Wide leaves split in two
+# ------------------------------------------------------------------
+
+# The builder's clusters keep to their diameter as it measures it, yet
+# the payload loader's leaves spread their 20 registers over a bounding
+# box of up to 71 um (half-perimeter) along the bank row. Routed, one
+# such leaf gave 81.9 ps of clock slew at TT against 60 ps, and six more
+# lay within 5 ps of the limit (run R7). Every leaf whose registers span
+# more than the cluster diameter is cut in two by two-means clustering,
+# and each part again while it spans more, so that a few outlying
+# registers form a part of their own rather than stretch a half (a cut
+# at the median left halves of 63 um, trial C5). The first part keeps
+# the leaf's buffer, every other part gets a buffer of the same master
+# driven from the same net, and each buffer stands at the centre of its
+# part. All sit at the same depth, so the branch keeps its delay.
+proc sink_span {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Two-means on the pins' locations, seeded with the two pins farthest
+# apart along the longer side of their box
+proc two_means {sinks} {
+    set points {}
+    foreach sink $sinks { lappend points [lrange [$sink getAvgXY] 1 2] }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+    set centres [list [lindex $points [lindex $order 0]] [lindex $points [lindex $order end]]]
+    set groups {}
+    for {set round 0} {$round < 20} {incr round} {
+        set next [list {} {}]
+        foreach sink $sinks point $points {
+            lassign $point x y
+            set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+            set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lset next $side [concat [lindex $next $side] [list $sink]]
+        }
+        if {$next eq $groups} break
+        set groups $next
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+            # Degenerate: cut at the median along the longer side
+            set half [expr {[llength $order] / 2}]
+            return [list [lmap i [lrange $order 0 [expr {$half - 1}]] {lindex $sinks $i}] \
+                [lmap i [lrange $order $half end] {lindex $sinks $i}]]
+        }
+        set centres {}
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach sink $group {
+                lassign [$sink getAvgXY] found sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+            }
+            lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        }
+    }
+    return $groups
+}
+
+proc split_parts {sinks span_limit} {
+    if {[llength $sinks] < 2 || [sink_span $sinks] <= $span_limit} { return [list $sinks] }
+    set parts {}
+    foreach group [two_means $sinks] { lappend parts {*}[split_parts $group $span_limit] }
+    return $parts
+}
+
+proc split_wide_leaves {} {
+    global flow
+    set block [ord::get_db_block]
+    set span_limit [dbu $flow(cluster_diameter)]
+    set wide {}
+    foreach net [$block getNets] {
+        set driver ""
+        set sinks {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other || [llength $sinks] < $flow(leaf_split_sinks)} continue
+        if {[lsearch -exact [concat $flow(clock_buffers) $flow(clock_root_buffer)] \
+                [[[$driver getInst] getMaster] getName]] < 0} continue
+        if {[sink_span $sinks] > $span_limit} { lappend wide [list $net $driver $sinks] }
+    }
+    set split {}
+    set index 0
+    foreach entry $wide {
+        lassign $entry net driver sinks
+        set buffer [$driver getInst]
+        set parent [[$buffer findITerm A] getNet]
+        if {$parent eq "NULL"} { flow_fail "leaf buffer [$buffer getName] has no input net" }
+        set parts [split_parts $sinks $span_limit]
+        set spans {}
+        set first 1
+        foreach part $parts {
+            if {$first} {
+                set inst $buffer
+                set first 0
+            } else {
+                set inst [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_$index"]
+                set part_net [odb::dbNet_create $block "clknet_split_$index"]
+                $part_net setSigType CLOCK
+                [$inst findITerm A] connect $parent
+                [$inst findITerm Y] connect $part_net
+                foreach sink $part {
+                    $sink disconnect
+                    $sink connect $part_net
+                }
+                incr index
+            }
+            set x 0
+            set y 0
+            foreach sink $part {
+                lassign [$sink getAvgXY] found sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+            }
+            set count [llength $part]
+            set master [$inst getMaster]
+            $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            lappend spans [format "%d/%.1f" $count [microns [sink_span $part]]]
+        }
+        lappend split [$net getName] [llength $sinks] [microns [sink_span $sinks]] $spans
+    }
+    return $split
+}
+set split_leaves [split_wide_leaves]
+detailed_placement
+
 # Each macro gets a leaf buffer of its own beside its clock pin, driven
 # from the net above its nearest register leaf, so it is clocked like
 # the registers around it. Hung on the leaf net itself, the run buffers'
@@ -508,6 +655,10 @@ write_clocks $build_dir/reports/cts_clocks.rpt
 set report [open $build_dir/reports/cts.rpt w]
 puts $report "Clock tree"
 puts $report [format "  %-28s %6d clock gates resized" $flow(clock_gate_cell) $resized_gates]
+puts $report [format "  %-28s %6d leaves over %.0f um split" "wide leaves" [expr {[llength $split_leaves] / 4}] $flow(cluster_diameter)]
+foreach {net sinks span parts} $split_leaves {
+    puts $report [format "    %-60s %3d registers over %5.1f um, parts (registers/um) %s" $net $sinks $span $parts]
+}
 set final_counts [master_counts]
 foreach master [lsort [dict keys $final_counts]] {
     if {[lsearch -exact [concat $flow(clock_buffers) $flow(clock_root_buffer)] $master] < 0} continue

@@ -38,30 +38,25 @@ write_paths $build_dir/reports/grt_routed_paths.rpt
 # Repair on routed parasitics
 # ------------------------------------------------------------------
 
-set needed [expr {[sta::worst_slack -max -corner slow] < $flow(grt_setup_margin)
-    || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+# Electrical and setup repair run whatever the counts, since the slew
+# margin reaches nets that are within their limits.
+set before [master_counts]
+tee -variable design_log [list repair_design -slew_margin $flow(grt_slew_margin) -cap_margin $flow(cap_margin) -verbose]
+# Setup alone here: in one call with the setup pass, hold repair
+# stalled for over ten minutes in one iteration (run R1). Hold is
+# repaired in a pass of its own below.
+tee -variable repair_log [list repair_timing -setup -setup_margin $flow(grt_setup_margin) \
+    -max_buffer_percent $flow(buffer_limit) -verbose]
+detailed_placement
 
-set repair_log ""
-set repaired_overflow {}
-if {$needed} {
-    set before [master_counts]
-    tee -variable design_log [list repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin) -verbose]
-    # Setup alone here: in one call with the setup pass, hold repair
-    # stalled for over ten minutes in one iteration (run R1). Hold is
-    # repaired in a pass of its own below.
-    tee -variable repair_log [list repair_timing -setup -setup_margin $flow(grt_setup_margin) \
-        -max_buffer_percent $flow(buffer_limit) -verbose]
-    detailed_placement
-
-    # Repair runs on the first route's parasitics, outside an
-    # incremental route, and the whole block is routed again (about two
-    # minutes here).
-    tee -variable router_log [list global_route -verbose \
-        -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt]
-    set repaired_overflow [route_overflow $router_log]
-    estimate_parasitics -global_routing
-    set after [master_counts]
-}
+# Repair runs on the first route's parasitics, outside an
+# incremental route, and the whole block is routed again (about two
+# minutes here).
+tee -variable router_log [list global_route -verbose \
+    -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt]
+set repaired_overflow [route_overflow $router_log]
+estimate_parasitics -global_routing
+set after [master_counts]
 
 # ------------------------------------------------------------------
 # Hold on routed parasitics
@@ -115,17 +110,13 @@ puts $report [format "route overflow %d (%d horizontal, %d vertical)" $total $ho
 puts $report "Routed, before repair"
 foreach line $routed_slacks { puts $report "  $line" }
 puts $report "  $routed_limits"
-if {$needed} {
-    puts $report "Repair"
-    dict for {master count} $after {
-        set was [expr {[dict exists $before $master] ? [dict get $before $master] : 0}]
-        if {$count != $was} { puts $report [format "  %-28s %+6d" $master [expr {$count - $was}]] }
-    }
-    lassign $repaired_overflow total horizontal vertical
-    puts $report [format "  route overflow %d (%d horizontal, %d vertical)" $total $horizontal $vertical]
-} else {
-    puts $report "Repair not needed"
+puts $report [format "Repair (slew margin %d%%)" $flow(grt_slew_margin)]
+dict for {master count} $after {
+    set was [expr {[dict exists $before $master] ? [dict get $before $master] : 0}]
+    if {$count != $was} { puts $report [format "  %-28s %+6d" $master [expr {$count - $was}]] }
 }
+lassign $repaired_overflow total horizontal vertical
+puts $report [format "  route overflow %d (%d horizontal, %d vertical)" $total $horizontal $vertical]
 puts $report "Hold repair"
 foreach line $hold_before { puts $report "  before $line" }
 dict for {master count} $hold_after_counts {

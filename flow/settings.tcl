@@ -110,6 +110,7 @@ set flow(clock_root_buffer)  BUFx16f_ASAP7_75t_L
 set flow(clock_gate_cell)    ICGx3_ASAP7_75t_R  ;# every clock gate, before the tree
 set flow(cluster_size)       20      ;# sinks per leaf buffer
 set flow(cluster_diameter)   50      ;# um
+set flow(leaf_split_sinks)   10      ;# registers at least on a leaf that is split when wider than the diameter
 set flow(tree_delay_derate)  1.0     ;# share of the builder's own balancing buffers
 set flow(clock_delay_buffer) BUFx2_ASAP7_75t_L
 set flow(clock_delay_step)   20      ;# ps per delay buffer at SS, first guess
@@ -134,6 +135,12 @@ set flow(cap_margin)         10      ;# percent
 # ------------------------------------------------------------------
 
 set flow(route_adjustment)   0.25    ;# M2 to M7 capacity held back
+# Electrical repair on the global route keeps a wider share of the slew
+# limit in hand: the bank write data nets, each an INVx1 driving two
+# banks' write registers, came out up to 1.43 times slower extracted
+# than on the global route (run R7), so a net over 70% of its limit
+# there may miss the limit routed.
+set flow(grt_slew_margin)    30      ;# percent
 set flow(grt_setup_margin)   50      ;# run K1
 # Hold is repaired again on the global route's parasitics. Hold at FF
 # fell by 17 ps from global route to extraction in run R6, part of it
