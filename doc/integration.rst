@@ -66,14 +66,12 @@ The slice relies on the rules below and does not check them.
 1.3 Build of These Notes
 ------------------------
 
-The figures below are from run R7, pass B, the latest whole sign-off run.
-It built the slice from a clean checkout of commit 9684278 through detailed
-route, ran the engineering change and final stages at commit 914c4d1, and
-the sign-off command and the project's own checks at commit 2cc23e6, over
-the same build folder. It ended in SIGNOFF OPEN, with clock slew at TT on
-one leaf and data slew at SS on one net open. The slice is not signed off
-and no release has been declared. The netlist has 48,068 cells after
-synthesis and 63,187 instances after routing, with taps and without fill. ``FAN_IN`` is 7 (Sort Slice Specification,
+The figures below are from run R8, the latest whole sign-off run, built
+with ``make signoff`` with the flow files of commit 8c92a80. It ended in
+SIGNOFF PASS. The project's own global-route slack check fails on 6 of
+500 endpoints (a correlation of the flow's estimate, not a property of the
+block), and every other own check passes. The netlist has 48,068 cells after
+synthesis and 63,431 instances after routing, with taps and without fill. ``FAN_IN`` is 7 (Sort Slice Specification,
 section 12).
 
 2. Outline and Pins
@@ -268,7 +266,7 @@ macros.
 3.2 Insertion delay and skew
 ----------------------------
 
-The trees of run R7 (pass B) are listed below, over every register and
+The trees of run R8 are listed below, over every register and
 macro clock pin of each clock on the extracted block, from the project's
 clock check (SS and FF) and the sign-off's port-skew items (mean arrival
 at every corner). The skew is the latest arrival less the earliest, and
@@ -280,12 +278,12 @@ Sort Slice Specification, section 8, sets them. It sets none at TT.
 ======== ====== ======================== ========================= ==================== ===========
 Clock    Corner Mean arrival (ps)        Latest arrival (ps)       Skew (ps)            Limits (ps)
 ======== ====== ======================== ========================= ==================== ===========
-``clk``  SS     331.7                    386.3                     100.1 (over)         450 / 100
-``clk``  TT     250.5                    not measured              not measured         none
-``clk``  FF     206.3                    248.1                     67.8                 300 / 70
-``pclk`` SS     104.4                    110.0                     11.3                 200 / 60
-``pclk`` TT     76.6                     not measured              not measured         none
-``pclk`` FF     62.4                     66.7                      7.8                  120 / 40
+``clk``  SS     333.0                    380.9                     96.1                 450 / 100
+``clk``  TT     251.9                    not measured              not measured         none
+``clk``  FF     207.8                    246.4                     69.3                 300 / 70
+``pclk`` SS     106.4                    112.2                     11.4                 200 / 60
+``pclk`` TT     78.1                     not measured              not measured         none
+``pclk`` FF     63.7                     68.1                      7.8                  120 / 40
 ======== ====== ======================== ========================= ==================== ===========
 
 The Liberty models carry this insertion in their arcs, so the top balances
@@ -400,18 +398,18 @@ Load on ``gather_*``     10 fF, because the egress is farther away
 5.4 Slack as signed off
 -----------------------
 
-The worst slack of run R7 (pass B) in each mode and corner is listed
+The worst slack of run R8 in each mode and corner is listed
 below in ns, with propagated clocks on the extracted block.
 
 ====== ====== ======================== ========================
 Mode   Corner Setup                    Hold
 ====== ====== ======================== ========================
-func   SS     +0.025                   +0.017
-func   TT     +0.236                   +0.011
-func   FF     +0.305                   +0.005
-shift  SS     +2.386                   +0.017
-shift  TT     +2.889                   +0.011
-shift  FF     +3.183                   +0.005
+func   SS     +0.016                   +0.011
+func   TT     +0.235                   +0.011
+func   FF     +0.304                   +0.005
+shift  SS     +2.334                   +0.011
+shift  TT     +2.839                   +0.011
+shift  FF     +3.133                   +0.005
 ====== ====== ======================== ========================
 
 6. Scan
@@ -474,7 +472,7 @@ registers at the next capture edge, past the synchronizer. Capture is
 timed at 10 ns alone.
 
 Each ``scan_in`` port enters its chain through a buffer beside its pin.
-The shift simulation of run R7's final netlist (pass B), which shifts a
+The shift simulation of run R8's final netlist, which shifts a
 pattern through each chain with cells from the SS Liberty and models of
 both clock gate drives, gave a pass on all eight chains.
 
@@ -521,12 +519,11 @@ Activity                     Run ``workload``, whole run of
 Parasitics                   Extracted, with the sign-off loads
 SRAM power added             1.6 mW a ``fakeram_256x64``, 1.0 mW a
                              ``fakeram7_128x64``, on top of their Liberty
-Total                        68.85 mW (run R7, pass B)
+Total                        68.90 mW (run R8)
 Macros                       53.4 mW (32.2 mW from Liberty,
                              21.2 mW added)
-Clock tree cells and gates   3.9 mW (tree and delay buffers,
-                             clock gates, from the sign-off
-                             instance table)
+Clock network                4.3 mW (the clock group of the
+                             sign-off power report)
 Leakage                      1.9 mW
 ============================ ==========================================
 
@@ -537,13 +534,13 @@ The slice's share of the static drop budget is 3% of the supply on each
 rail, measured at the power of section 7.1 with each net fed at its M9
 pins as ideal sources (Sort Slice Specification, section 7). The drop of
 the top's grid and package adds to it, so the chip's budget must leave the
-slice these 3%. The results of run R7 (pass B) are listed below.
+slice these 3%. The results of run R8 are listed below.
 
 ====== ========================== ========================== ==========
 Rail   Drop (%)                   Drop (mV)                  Limit
 ====== ========================== ========================== ==========
 VDD    1.31                       9.16                       3%
-VSS    1.16                       8.1                        3%
+VSS    1.18                       8.27                       3%
 ====== ========================== ========================== ==========
 
 8. Hand-off Views
@@ -613,7 +610,7 @@ signal pin in the abstract or layout that the netlist lacks, VDD and VSS
 supply pins, obstructions on M1 to M9, and an abstract of the die's size.
 ``make handoff-check-fails`` requires the check to fail on three broken
 copies of the abstract, each on its named port alone. The check of the
-views of run R7 (pass B) reported 828 ports checked against the abstract,
+views of run R8 reported 828 ports checked against the abstract,
 the SS, TT and FF models and both modes' constraints, with none failed.
 
 9. Known Limits
@@ -647,17 +644,19 @@ Test patterns                    None generated and no fault coverage given.
 Chain order                      Set again by each layout. The chain report
                                  and order file of each build are not
                                  among the hand-off views
-Sign-off                         Run R7, pass B: SIGNOFF OPEN, with clock
-                                 slew at TT on six pins of one leaf (81.9 ps)
-                                 and data slew at SS on one net (0.337 ns)
-                                 open; the project's clock check and
-                                 global-route slack check fail (signoff/pending)
-Hold margin                      +5.0 ps at FF inside the block; flat timing
+Sign-off                         Run R8: SIGNOFF PASS. The project's
+                                 global-route slack check fails on 6 of 500
+                                 endpoints (signoff/pending); the flow's
+                                 estimate, not the block, is off there
+Clock skew                       96.1 ps at SS and 69.3 ps at FF against
+                                 100 and 70 ps: little room at FF
+Hold margin                      +4.9 ps at FF inside the block; flat timing
                                  at a top may read a few picoseconds less
 ================================ ==============================================
 
 After run R6 the open items were hold after routing (-44.7 ps at FF),
 ``clk`` skew at SS and FF, clock slew at TT, data slew on the banks' write
 data, and the buffer of ``scan_in[7]``. Run R7 closed hold at every corner,
-the port buffer and ``clk`` skew at FF, and left the items in the sign-off
-row above.
+the port buffer and ``clk`` skew at FF. Run R8 split the wide clock leaves
+and repaired slew with a wider margin at global route, which closed the
+clock slew at TT, the data slew at SS and ``clk`` skew at SS.

@@ -431,11 +431,11 @@ Signals use M2 to M7. Static drop is held to 3% per rail, with 1.6 mW for
 each 256x64 macro and 1.0 mW for each 128x64 added to the workload's cell
 power.
 
-In run R7 the sign-off's power at TT in the ``func`` mode, with the
+In run R8 the sign-off's power at TT in the ``func`` mode, with the
 activity of the bench's sustained workload run (``test=workload``, zero
-delay), was 68.85 mW, 53.4 mW of it the SRAMs' estimate. The static drop at
+delay), was 68.90 mW, 53.4 mW of it the SRAMs' estimate. The static drop at
 that power, with each rail fed at its M9 pins, was 1.31% (9.16 mV) on VDD
-and 1.16% (8.1 mV) on VSS. Both rest on the SRAMs' typical-only views and
+and 1.18% (8.27 mV) on VSS. Both rest on the SRAMs' typical-only views and
 the figures above, so they are estimates.
 
 8. Timing
@@ -640,8 +640,9 @@ reorder slot is occupied          for 64 cycles within a 512-row batch
 The flow through global placement runs in CI and is judged by the placed
 slack, the congestion estimate and the layout picture. The later stages
 are the clock tree with setup and hold repair at SS and FF, global route
-with setup repair and then hold repair on the routed parasitics (15 ps of
-margin, with only the nets that legalization moves routed again, trial G1),
+with electrical and setup repair and then hold repair on the routed
+parasitics (15 ps of margin, with only the nets that legalization moves
+routed again, trial G1),
 detailed route, hold repair on the OpenRCX extraction of the routed block
 at both corners by flavour swaps, and fill with the GDS. The swaps give a
 cell on the data path of each endpoint that misses hold by 5 ps a slower
@@ -653,7 +654,16 @@ took hold from -35.3 to -21.3 ps at SS and from -44.7 to -35.6 ps at FF
 with setup unchanged (trial E1). Repair by buffers on the extracted block
 (``make eco-hold``) is held back from the default flow, because its
 incremental detailed route visits every tile and takes as long as the first
-route. Each stage saves its database and is run again only when its scripts,
+route. The clock stage splits every leaf of ten registers or more whose
+registers span more than the tree builder's cluster diameter (50 um,
+half-perimeter of their box): two-means clustering cuts it, again while a
+part spans more, and each part gets a buffer of the leaf's master at its
+centre, driven from the leaf's own net (trial C5). The builder left 17 such
+leaves of up to 71.8 um, and one of them broke the clock slew limit at TT
+in run R7. Electrical repair at global route keeps 30% of each slew limit
+in hand, against 20% at the other stages, since the bank write data nets
+came out up to 1.43 times slower extracted than on the global route in
+run R7. Each stage saves its database and is run again only when its scripts,
 settings or inputs change. The runs that
 changed the design are recorded in the run folder. The first placement put
 97% of the global-route overflow on the reorder buffer's slot selection,

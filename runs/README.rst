@@ -64,7 +64,20 @@ R7    ICGx3, hold at global route   global    50.1       0.0       14.4 FF   0 (
 R7    ICGx3, hold at global route   extracted 25.4       0.0       -3.1 FF   -                  0     17,595     9684278
 R7    Hold swaps (pass A)           extracted 25.4       0.0       5.0 FF    -                  0     17,595     8697370
 R7    Hold and slew swaps (pass B)  extracted 25.4       0.0       5.0 FF    -                  0     17,595     914c4d1
+C5    Wide leaves split (two-means) tree      61.3       0.0       9.5 FF    -                  -     17,482     8c92a80 *
+R8    Split leaves, 30% slew margin placement 18.3       0.0       16.7      0 (0 / 0)          -     -          8c92a80 *
+R8    Split leaves, 30% slew margin tree      61.3       0.0       9.5 FF    -                  -     17,482     8c92a80 *
+R8    Split leaves, 30% slew margin global    53.9       0.0       13.3 FF   0 (0 / 0)          -     17,621     8c92a80 *
+R8    Split leaves, 30% slew margin extracted 15.8       0.0       -3.3 FF   -                  0     17,621     8c92a80 *
+R8    Hold swaps, SIGNOFF PASS      extracted 15.8       0.0       5.0 FF    -                  0     17,621     8c92a80 *
+R8    Sign-off again (pass B)       extracted 15.8       0.0       5.0 FF    -                  0     17,621     8c92a80 *
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
+
+\* Runs C5 and R8 were made from commits on a build machine that stopped
+before those commits reached this history. Their flow files, and every
+input of the stages they ran, are those of commit 8c92a80; their records
+and reports were kept, their build folders were not. Run R9 builds the
+same flow again from a clean checkout.
 
 2. Records
 ==========
@@ -90,3 +103,6 @@ R7    Hold and slew swaps (pass B)  extracted 25.4       0.0       5.0 FF    -  
 - Trial E1, hold repair by flavour swaps on the routed block: eco_e1.rst
 - Run R7, hold closed, and its two sign-off passes: route_r7.rst
 - Run R7, correlation and stage margins: correlation_r7.rst
+- Trial C5, wide clock leaves split: cts_c5.rst
+- Run R8, the first SIGNOFF PASS, and release 1.0 (its pass B): route_r8.rst
+- Run R8, correlation and stage margins: correlation_r8.rst

@@ -1,15 +1,15 @@
 name,figure,value
 sort_slice,bench_batch_cycles,816
-sort_slice,cell_area_um2,8280.71
+sort_slice,cell_area_um2,8307.35
 sort_slice,core_area_um2,39489.6
 sort_slice,die_area_um2,41225.2
 sort_slice,excepted_endpoints,690
 sort_slice,exceptions,15
-sort_slice,hold_slack_ns,0.005018
+sort_slice,hold_slack_ns,0.004861
 sort_slice,max_delays_ns,11.25
 sort_slice,period_ns,1.25
-sort_slice,power_mw,68.8527
-sort_slice,setup_slack_ns,0.025421
+sort_slice,power_mw,68.9018
+sort_slice,setup_slack_ns,0.015798
 sort_slice,synth_cells,48068
 sort_slice,timed_endpoints,53280
-sort_slice,wire_length_um,468304
+sort_slice,wire_length_um,467141
