@@ -431,7 +431,7 @@ Signals use M2 to M7. Static drop is held to 3% per rail, with 1.6 mW for
 each 256x64 macro and 1.0 mW for each 128x64 added to the workload's cell
 power.
 
-In run R8 the sign-off's power at TT in the ``func`` mode, with the
+In run R9 (as in run R8) the sign-off's power at TT in the ``func`` mode, with the
 activity of the bench's sustained workload run (``test=workload``, zero
 delay), was 68.90 mW, 53.4 mW of it the SRAMs' estimate. The static drop at
 that power, with each rail fed at its M9 pins, was 1.31% (9.16 mV) on VDD

@@ -71,6 +71,12 @@ R8    Split leaves, 30% slew margin global    53.9       0.0       13.3 FF   0 (
 R8    Split leaves, 30% slew margin extracted 15.8       0.0       -3.3 FF   -                  0     17,621     8c92a80 *
 R8    Hold swaps, SIGNOFF PASS      extracted 15.8       0.0       5.0 FF    -                  0     17,621     8c92a80 *
 R8    Sign-off again (pass B)       extracted 15.8       0.0       5.0 FF    -                  0     17,621     8c92a80 *
+R9    R8's inputs, clean checkout   placement 18.3       0.0       16.7      0 (0 / 0)          -     -          8c92a80
+R9    R8's inputs, clean checkout   tree      61.3       0.0       9.5 FF    -                  -     17,482     8c92a80
+R9    R8's inputs, clean checkout   global    53.9       0.0       13.3 FF   0 (0 / 0)          -     17,621     8c92a80
+R9    R8's inputs, clean checkout   extracted 15.8       0.0       -3.3 FF   -                  0     17,621     8c92a80
+R9    Hold swaps, figures met       extracted 15.8       0.0       5.0 FF    -                  0     17,621     8c92a80
+N1    Trunk C at extracted ratio    global    -          -         -         -                  -     -          8c92a80
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 \* Runs C5 and R8 were made from commits on a build machine that stopped
@@ -78,6 +84,10 @@ before those commits reached this history. Their flow files, and every
 input of the stages they ran, are those of commit 8c92a80; their records
 and reports were kept, their build folders were not. Run R9 builds the
 same flow again from a clean checkout.
+
+Trial N1 ran outside the flow on run R9's global route and extraction and
+has no stage figures of its own; its figures are those of the slack check
+(correlation_r9.rst, section 4).
 
 2. Records
 ==========
@@ -104,5 +114,7 @@ same flow again from a clean checkout.
 - Run R7, hold closed, and its two sign-off passes: route_r7.rst
 - Run R7, correlation and stage margins: correlation_r7.rst
 - Trial C5, wide clock leaves split: cts_c5.rst
-- Run R8, the first SIGNOFF PASS, and release 1.0 (its pass B): route_r8.rst
+- Run R8, the first SIGNOFF PASS, and its pass B: route_r8.rst
 - Run R8, correlation and stage margins: correlation_r8.rst
+- Run R9, run R8 built again from a clean checkout, and release 1.0: route_r9.rst
+- Run R9, correlation and stage margins, and trial N1 (the clock trunk's estimate): correlation_r9.rst

@@ -7,17 +7,21 @@ compare-select nodes (seven inputs, `FAN_IN` 7, legal from 4 to 12), resolves eq
 prefixes with key suffixes fetched from the neighbouring column buffer, and
 streams up to four payload columns out in sorted order through a
 bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
-L-shaped outline. The block is signed off: run R8 ended in SIGNOFF PASS,
-with setup and hold met at SS, TT and FF in both modes and every physical
-and electrical check passed. One project check stays open and is listed in
-signoff/pending: the global-route slack check, which compares the flow's
-estimate before routing with the extraction, finds 6 of 500 endpoints more
-than 40 ps apart. Release 1.0 is built again as run R9 from a clean checkout, since the
-commits of run R8 did not reach this history; see Release below.
+L-shaped outline. Every sign-off check's figure is met: run R9, the whole flow
+and sign-off from a clean checkout of commit 8c92a80, met setup and hold
+at SS, TT and FF in both modes and every physical and electrical check,
+with the figures of run R8. Its sign-off run failed only on two pending
+rows of run R7 that the commit still carried and that nothing failed
+under; the pending list has since lost them. One project check stays open
+and is listed in signoff/pending: the global-route slack check, which
+compares the flow's estimate before routing with the extraction, finds 6
+of 500 endpoints more than 40 ps apart. Release 1.0 is built from a clean
+checkout of the commit that brings this paragraph, over run R9's build
+folder; see Release below.
 
 ![Sort slice, routed](runs/final.png)
 
-The picture shows the routed block of run R8: the run buffers in the
+The picture shows the routed block of run R9: the run buffers in the
 north-west arm, the row of eight gather banks across the south arm under
 the tie resolver's band, and the index buffers at the east end of the band
 under the row, beside the scheduler. The key-suffix pins lie on the notch's
@@ -27,46 +31,50 @@ west and south edges, and the gathered output on the south edge.
 
 The table gives each target of the specification against its measured
 figure and the run that measured it. The runs are recorded in runs/. Run
-R8 built the block with `make signoff`: the whole flow to GDS, the
+R9 built the block with `make signoff THREADS=8` from a clean checkout of
+commit 8c92a80 into an empty build folder: the whole flow to GDS, the
 hand-off views, the whole sign-off command (both modes at SS, TT and FF)
-and the project's own checks, with the flow files of commit 8c92a80 (its
-own commits did not reach this history; runs/route_r8.rst). R8 ended in
-SIGNOFF PASS with 27 checks passed.
+and the project's own checks (runs/route_r9.rst). It built the inputs of
+run R8 again, whose commits were lost with its build machine, and gave
+run R8's figures at every stage and in every check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +15.8 ps at SS, +234.9 at TT, +304.2 at FF (func); shift +2.33 ns at SS | R8 |
-| Hold at SS, TT and FF | >= 0 | met: +11.2 ps at SS, +11.1 at TT, +4.9 at FF, both modes | R8 |
-| APB clock, asynchronous | 100 MHz | met; crossings pass | R8 |
-| Scan shift | 100 MHz, 8 chains | 7 chains of 1,420 or 1,421 on clk, 1 of 119 on pclk, ordered by clock leaf, each entered through a port buffer; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R8 |
-| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R8, CI |
-| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | R8, S2 |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +15.8 ps at SS, +234.9 at TT, +304.2 at FF (func); shift +2.33 ns at SS | R9 |
+| Hold at SS, TT and FF | >= 0 | met: +11.2 ps at SS, +11.1 at TT, +4.9 at FF, both modes | R9 |
+| APB clock, asynchronous | 100 MHz | met; crossings pass | R9 |
+| Scan shift | 100 MHz, 8 chains | 7 chains of 1,420 or 1,421 on clk, 1 of 119 on pclk, ordered by clock leaf, each entered through a port buffer; the shift simulation passes through all eight chains of the final netlist and fails on a cut chain and on swapped flip-flops | R9 |
+| Control outputs after reset | never unknown | XCHECK PASS (fails as planted on a fault) | R9, CI |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles (bench_batch_cycles) | R9, S2 |
 | Batch interval, 512 rows in one run, 1 column | <= 600 cycles | 530 cycles (merge_cycles) | S2 |
 | Batch number wrap | 65,535 to 0 with suffix traffic in flight | 65,545 batches, 176 suffix requests, 0 errors; fails on a counter wrapping at 65,535 | `make wrap-test`, CI |
-| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | R8, S2 |
-| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | R8, S2 |
-| Instances | about 48,000 | 48,068 after synthesis at `FAN_IN` 7 (nearest of 4 to 12); 63,431 with taps after routing | S2, R8 |
-| Starting utilization | 53%, each arm <= 60% | 52.7% of the core L at the floorplan stage, 53.1% in the floorplan check; north-west arm 56.2%, south 51.8% counted by each unit's planned arm (floorplan stage); 49.7% and 54.8% counted where placement put the cells (floorplan check), since a third of the merge tree's cell area (844 of 2,557 um2) is placed south of the arms' boundary | P8, R8 |
-| Die outline | 53% starting utilization | 203.04 um square less a 99.36 um notch: bounding box 41,225.2 um2 (die_area_um2, a goal), L 31,352.8 um2 | P8, R8 |
-| Placed setup | >= -50 ps (placement margin) | +18.3 ps, overflow 0 | R8 |
-| SLVT share | <= 28% of instances | 0.0% (27 of 57,779 instances) | R8 |
-| Static IR drop per rail | <= 3% | 1.31% (9.16 mV) on VDD, 1.18% (8.27 mV) on VSS | R8 |
-| Power | reported | 68.90 mW at TT, func, workload activity (53.4 mW of it SRAM estimates) | R8 |
-| Layer RC correlation | within 10% a layer | every layer within 7.2% (M6 C +7.2%) | R8 |
-| Global-route against extracted slack | within 40 ps, 500 endpoints | open: 6 of 500 beyond 40 ps (-45.0 to +42.3 ps): four reset synchronizer paths from `rst_n`, one merge leaf gate enable, one scheduler read tag | R8 |
-| Stage margins | met at each stage | placement 18.3 (-50), tree 61.3 (50), global route 53.9 (50) ps | R8 |
-| Clock insertion and skew | specification, section 8 | met: clk 284.8 to 380.9 ps at SS (skew 96.1, limit 100), 177.0 to 246.4 ps at FF (69.3, limit 70); pclk skew 11.4 and 7.8 ps | R8 |
-| Clock slew at TT | <= 60 ps | met: 53.4 ps, a bank 5 write register | R8 |
-| Data slew at SS | <= 0.32 ns | met: 0.275 ns, a payload loader input register | R8 |
-| Port buffers | every port | met: 0 ports without a buffer | R8 |
-| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | R8 |
-| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF PASS in run R8 | R8 |
+| Coverage | 90% of lines and branches | 938 of 938 lines, 380 of 380 branches | R9, S2 |
+| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | R9, S2 |
+| Instances | about 48,000 | 48,068 after synthesis at `FAN_IN` 7 (nearest of 4 to 12); 63,431 with taps after routing | S2, R9 |
+| Starting utilization | 53%, each arm <= 60% | 52.7% of the core L at the floorplan stage, 53.1% in the floorplan check; north-west arm 56.2%, south 51.8% counted by each unit's planned arm (floorplan stage); 49.7% and 54.8% counted where placement put the cells (floorplan check), since a third of the merge tree's cell area (844 of 2,557 um2) is placed south of the arms' boundary | P8, R9 |
+| Die outline | 53% starting utilization | 203.04 um square less a 99.36 um notch: bounding box 41,225.2 um2 (die_area_um2, a goal), L 31,352.8 um2 | P8, R9 |
+| Placed setup | >= -50 ps (placement margin) | +18.3 ps, overflow 0 | R9 |
+| SLVT share | <= 28% of instances | 0.0% (27 of 57,779 instances) | R9 |
+| Static IR drop per rail | <= 3% | 1.31% (9.16 mV) on VDD, 1.18% (8.27 mV) on VSS | R9 |
+| Power | reported | 68.90 mW at TT, func, workload activity (53.4 mW of it SRAM estimates) | R9 |
+| Layer RC correlation | within 10% a layer | every layer within 7.2% (M6 C +7.2%) | R9 |
+| Global-route against extracted slack | within 40 ps, 500 endpoints | open: 6 of 500 beyond 40 ps (-45.0 to +42.3 ps): four reset synchronizer paths from `rst_n`, one merge leaf gate enable, one scheduler read tag | R9 |
+| Stage margins | met at each stage | placement 18.3 (-50), tree 61.3 (50), global route 53.9 (50) ps | R9 |
+| Clock insertion and skew | specification, section 8 | met: clk 284.8 to 380.9 ps at SS (skew 96.1, limit 100), 177.0 to 246.4 ps at FF (69.3, limit 70); pclk skew 11.4 and 7.8 ps | R9 |
+| Clock slew at TT | <= 60 ps | met: 53.4 ps, a bank 5 write register | R9 |
+| Data slew at SS | <= 0.32 ns | met: 0.275 ns, a payload loader input register | R9 |
+| Port buffers | every port | met: 0 ports without a buffer | R9 |
+| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | R9 |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | every check's figure met in run R9 (SIGNOFF FAIL on two stale pending rows only, now removed); SIGNOFF PASS in run R8 | R9, R8 |
 
 Closed since run R7: clock slew at TT and `clk` skew at SS, by splitting
 the 17 clock leaves whose registers spanned more than the tree builder's
 cluster diameter (trial C5), and data slew at SS, by a 30% slew margin for
 electrical repair at global route. Open: the global-route slack check, in
-signoff/pending with its figures and the causes found (runs/correlation_r8.rst).
+signoff/pending with its figures and the causes found (runs/correlation_r9.rst,
+which also holds trial N1: an estimate that knows the clock tree's wider
+spacing brings the reset paths within the limit and pushes the
+scheduler's read paths beyond it).
 
 ## Use
 
@@ -174,20 +182,27 @@ holds as a goal, and 31,352.8 um2 of L), with the core L at 52.7%.
 
 ## Status
 
-The flow runs from synthesis to GDS in its own stages, and run R8 took
-the `FAN_IN` 7 block through the whole sign-off command to SIGNOFF PASS.
-Every own check passes except the global-route slack check: the flow's
-estimate before routing and the extraction differ by more than 40 ps on 6
-of the 500 worst endpoints (34 in run R7). The merge tree's wires extract
-at about 0.9 of the capacitance that the per-layer estimate gives them,
-where the rest of the block agrees, and one unit R and C a layer cannot
-express that; the row stays in signoff/pending with its figures. The hold
-repair by buffers on the routed block (`make eco-hold`) stays outside
-`make signoff`, because its incremental detailed route takes as long as
-the first route; hold is closed without it.
+The flow runs from synthesis to GDS in its own stages. Run R8 took the
+`FAN_IN` 7 block through the whole sign-off command to SIGNOFF PASS, and
+run R9 repeated it from a clean checkout with the same figures. Every own
+check passes except the global-route slack check: the flow's estimate
+before routing and the extraction differ by more than 40 ps on 6 of the
+500 worst endpoints (34 in run R7). The estimate gives every net one unit
+capacitance a layer, where the extraction finds the clock tree's
+double-spaced trunk at 0.69 of it, the merge tree's nets at about 0.9 and
+the scheduler's longer nets at 1.02 to 1.10, following the local routing
+density; the row stays in signoff/pending with its figures and the three
+attempts made. The hold repair by buffers on the routed block (`make
+eco-hold`) stays outside `make signoff`, because its incremental detailed
+route takes as long as the first route; hold is closed without it.
 
 ## Release
 
-Release 1.0 was first built as pass B of run R8, on a commit that did not
-reach this history. It is built again as run R9: `make signoff` from a
-clean checkout of commit 8c92a80, whose flow files are run R8's.
+Release 1.0 is the commit that brings this section. Its build is `make
+signoff THREADS=8` from a clean checkout of that commit over run R9's
+build folder, where every stage from synthesis to the final stage comes
+unchanged by content, so that the hand-off views, the sign-off run and the
+own checks run afresh, and `signoff run signoff/sort_slice.toml --release`
+on the same build. Its record is runs/route_r9.rst, section 7. Release
+1.0 was first built as pass B of run R8, on a commit that did not reach
+this history.
