@@ -73,7 +73,9 @@ Its sign-off run met every check's figure and failed only on two stale
 rows of the pending list, since removed. The project's own global-route
 slack check fails on 6 of 500 endpoints (a correlation of the flow's
 estimate, not a property of the block), and every other own check passes.
-Release 1.0 is built from this build (README, Release). The netlist has 48,068 cells after
+Release 1.0 (commit 49067a5) is this build: its sign-off run, repeated
+on it, gave SIGNOFF PASS with the same figures, and SIGNOFF PASS under
+the release bars. The netlist has 48,068 cells after
 synthesis and 63,431 instances after routing, with taps and without fill. ``FAN_IN`` is 7 (Sort Slice Specification,
 section 12).
 
@@ -647,8 +649,8 @@ Test patterns                    None generated and no fault coverage given.
 Chain order                      Set again by each layout. The chain report
                                  and order file of each build are not
                                  among the hand-off views
-Sign-off                         Run R9: every figure met (run R8: SIGNOFF
-                                 PASS). The project's global-route slack
+Sign-off                         Release 1.0 (run R9, pass B): SIGNOFF
+                                 PASS. The project's global-route slack
                                  check fails on 6 of 500
                                  endpoints (signoff/pending); the flow's
                                  estimate, not the block, is off there

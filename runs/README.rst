@@ -76,6 +76,7 @@ R9    R8's inputs, clean checkout   tree      61.3       0.0       9.5 FF    -  
 R9    R8's inputs, clean checkout   global    53.9       0.0       13.3 FF   0 (0 / 0)          -     17,621     8c92a80
 R9    R8's inputs, clean checkout   extracted 15.8       0.0       -3.3 FF   -                  0     17,621     8c92a80
 R9    Hold swaps, figures met       extracted 15.8       0.0       5.0 FF    -                  0     17,621     8c92a80
+R9    Release 1.0 (pass B)          extracted 15.8       0.0       5.0 FF    -                  0     17,621     49067a5
 N1    Trunk C at extracted ratio    global    -          -         -         -                  -     -          8c92a80
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 

@@ -161,12 +161,39 @@ clock trunk, is correlation_r9.rst.
 7. Release 1.0
 ==============
 
-Release 1.0 is the commit that brings this section, with the pending list
-that run R8 left (the global-route slack check alone). Its build is pass B
-of run R9: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
-checkout of the release commit over run R9's build folder, where every
-stage from synthesis to the final stage comes unchanged by content, so
-that the hand-off views, the sign-off run and the own checks run afresh.
-Beside it, ``signoff run signoff/sort_slice.toml --release`` runs on the
-same build from another clean checkout of the release commit, into a
-folder of its own. Their verdicts are recorded in the commit after it.
+Release 1.0 is commit 49067a5, with the pending list that run R8 left (the
+global-route slack check alone). Its build is pass B of run R9: ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of 49067a5
+over run R9's build folder, where every stage from synthesis to the final
+stage came unchanged by content, so that the hand-off views, the sign-off
+run and the own checks ran again (the own checks' extraction of the
+routed block, whose inputs had not changed, was taken from run R9).
+Beside it, ``signoff run signoff/sort_slice.toml --release -j 6`` ran on
+the same build from another clean checkout of 49067a5, into a folder of its
+own.
+
+===================================== =====================================================
+Run                                   Verdict
+===================================== =====================================================
+Pass B, sign-off with ``--record``    SIGNOFF PASS, 27 passed; the recorded figures equal
+                                      run R9's (runs/signoff.csv unchanged)
+Release bars (``--release``)          SIGNOFF PASS, 28 passed (record among them: the 16
+                                      figures compared with runs/signoff.csv)
+Pass B, own checks                    as in run R9: every check and its planted
+                                      failure passes but the global-route slack
+                                      check (6 of 500 beyond 40 ps), the one row of
+                                      signoff/pending; ``make signoff`` exits with
+                                      an error for it
+===================================== =====================================================
+
+Both runs noted what they left out, among other notes: the DRC deck ran
+on 89 of the die's 441 windows and judged none of the 37,796 markers in
+the 17 rules that stock blocks break too; nets with a non-default rule were held to the
+LEF's spacing, not to the rule's; the kit has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins and no device was
+extracted; equivalence was compared with ``scan_en`` and ``test_mode`` at
+0, without the scan outputs; power leaves out glitches; two control
+mutants of the tie resolver's slot 7 compare survive (draws 94 and 107),
+argued equivalent in run M4 (mutants_m4.rst) by a proof that is not among
+the project's checks; paths through the SRAMs and their power and drop
+are estimates, from typical-only views.

@@ -7,17 +7,14 @@ compare-select nodes (seven inputs, `FAN_IN` 7, legal from 4 to 12), resolves eq
 prefixes with key suffixes fetched from the neighbouring column buffer, and
 streams up to four payload columns out in sorted order through a
 bank-conflict scheduler and a reorder buffer. It holds 14 SRAM macros in an
-L-shaped outline. Every sign-off check's figure is met: run R9, the whole flow
-and sign-off from a clean checkout of commit 8c92a80, met setup and hold
-at SS, TT and FF in both modes and every physical and electrical check,
-with the figures of run R8. Its sign-off run failed only on two pending
-rows of run R7 that the commit still carried and that nothing failed
-under; the pending list has since lost them. One project check stays open
-and is listed in signoff/pending: the global-route slack check, which
-compares the flow's estimate before routing with the extraction, finds 6
-of 500 endpoints more than 40 ps apart. Release 1.0 is built from a clean
-checkout of the commit that brings this paragraph, over run R9's build
-folder; see Release below.
+L-shaped outline. The block is signed off: release 1.0 is commit 49067a5, whose build
+(run R9 and its pass B, from clean checkouts) ended in SIGNOFF PASS and in
+SIGNOFF PASS under the release bars, with setup and hold met at SS, TT and
+FF in both modes and every physical and electrical check passed. One
+project check stays open and is listed in signoff/pending: the
+global-route slack check, which compares the flow's estimate before
+routing with the extraction, finds 6 of 500 endpoints more than 40 ps
+apart. See Release below.
 
 ![Sort slice, routed](runs/final.png)
 
@@ -65,7 +62,7 @@ run R8's figures at every stage and in every check.
 | Data slew at SS | <= 0.32 ns | met: 0.275 ns, a payload loader input register | R9 |
 | Port buffers | every port | met: 0 ports without a buffer | R9 |
 | DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | R9 |
-| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | every check's figure met in run R9 (SIGNOFF FAIL on two stale pending rows only, now removed); SIGNOFF PASS in run R8 | R9, R8 |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF PASS (27 checks) and SIGNOFF PASS under the release bars (28) on release 1.0, commit 49067a5; run R9's first sign-off run failed only on two stale pending rows of commit 8c92a80 | R9 |
 
 Closed since run R7: clock slew at TT and `clk` skew at SS, by splitting
 the 17 clock leaves whose registers spanned more than the tree builder's
@@ -198,11 +195,18 @@ route takes as long as the first route; hold is closed without it.
 
 ## Release
 
-Release 1.0 is the commit that brings this section. Its build is `make
-signoff THREADS=8` from a clean checkout of that commit over run R9's
-build folder, where every stage from synthesis to the final stage comes
-unchanged by content, so that the hand-off views, the sign-off run and the
-own checks run afresh, and `signoff run signoff/sort_slice.toml --release`
-on the same build. Its record is runs/route_r9.rst, section 7. Release
-1.0 was first built as pass B of run R8, on a commit that did not reach
-this history.
+Release 1.0 is commit 49067a5. Its build is pass B of run R9: `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of 49067a5
+over run R9's build folder, where every stage from synthesis to the final
+stage came unchanged by content, so that the hand-off views, the sign-off
+run and the own checks ran again. It gave SIGNOFF PASS with 27 checks
+passed and the figures of run R9 (runs/signoff.csv unchanged). `signoff
+run signoff/sort_slice.toml --release` on the same build, from another
+clean checkout of 49067a5, gave SIGNOFF PASS with 28 checks passed. The own
+checks of pass B gave run R9's results: all pass but the global-route
+slack check (6 of 500 endpoints beyond 40 ps), which stays in
+signoff/pending, so `make signoff` exits with an error. The hand-off views
+of the release are those of `make handoff` in that build
+(build/sort_slice/handoff). The record is runs/route_r9.rst, section 7.
+Release 1.0 was first built as pass B of run R8, on a commit that did not
+reach this history.
