@@ -331,3 +331,104 @@ found sound.
      - The record gives the run P6 netlist without port buffers, and the
        overflow as the router prints it.
      - Floorplan record
+
+4. Review of the Release 1.1 Change Plan
+========================================
+
+The Sort Slice Release 1.1 Change Plan was reviewed once, before its RTL
+patch was written, against the requirements and the Sort Slice Interface
+alone. The findings are listed below with their fix in the plan, the
+interface document or the testbench. Testbench runs are those of the
+release 1.1 testbench. RV-7 was found while the netlist change was counted,
+after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RV-1
+     - A framing error or a report in the ``clk`` cycle in which a transfer
+       launches. The launch takes the older count or report, and if the
+       launch's clear of the pending flag wins over the new request,
+       FRAMING or REPORT_BATCH stays behind with no batch following.
+     - High
+     - The request wins. The pending flag's next state is the request OR
+       the flag held while no launch takes place, so a second transfer
+       follows the first. The plan and the interface state it.
+     - Runs ``framing_live`` (framing errors and reports swept across
+       every ``clk`` phase of a transfer round trip), equivalence of the ECO
+       netlist with the patched RTL
+   * - RV-2
+     - The plan did not say which reset clears each flip-flop of the
+       crossing. Under some readings an APB reset alone leaves a phantom
+       capture of the old transfer after the reset (with an odd number of
+       transfers before it), a core reset tears a transfer at its capture
+       edge, or FRAMING after a core reset misses its bound.
+     - High
+     - The plan now lists them, unchanged from release 1.0: the request
+       toggle is cleared by the core reset or the core's copy of the APB
+       reset, the acknowledge toggle by the APB reset or the ``pclk`` copy
+       of the core reset, and neither synchronizer nor the transfer
+       register has a reset. Both toggles are therefore clear, and both
+       synchronizers have followed them, before either side leaves a reset,
+       and the transfer register changes only at a launch.
+     - Runs ``report_apb_reset`` (both toggle parities) and
+       ``report_core_reset`` (``rst_n`` falling at every ``clk`` phase of a
+       transfer)
+   * - RV-3
+     - The plan contradicted the Sort Slice Interface, sections 3, 4.2 and
+       5.2, and left open what FRAMING reads during a core reset, what a
+       read in the first cycle after ``presetn`` rises returns, and the
+       order in which software reads the registers.
+     - Medium
+     - The interface document describes release 1.1, with these values,
+       the read order, new rows in its section 6 and its differences from
+       release 1.0 in its section 8. The bounds hold while neither reset
+       is active.
+     - Runs ``reset_access``, ``report_core_reset`` and
+       ``report_apb_reset``
+   * - RV-4
+     - Release 1.0's testbench checks release 1.0's behaviour in places
+       that release 1.1 changes on purpose (FRAMING against the count at
+       the report, registers kept through a core reset), so those runs
+       would fail unchanged.
+     - Medium
+     - The testbench patch changes those checks to release 1.1's
+       behaviour and keeps every run. The changed checks are listed in the
+       release 1.1 run record.
+     - Every run of the release 1.1 testbench
+   * - RV-5
+     - The plan said that a core reset discards a dropped response's count,
+       which the interface did not state. After a drop, a core reset and a
+       report, the interface's wording gave UNMATCHED 1.
+     - Low
+     - UNMATCHED counts the responses dropped since the previous report or
+       the core reset, whichever is later. The tie resolver's count is
+       cleared by the core reset in both releases.
+     - Run ``report_core_reset``
+   * - RV-6
+     - Bounds recomputed: capture at most 3 ``pclk`` edges after ``pready``
+       rises (the plan said 2), REPORT_VALID low on the 3rd ``pclk`` edge
+       after ``rst_n`` falls with no margin to a bound of 3, FRAMING after
+       a core reset on the 4th edge.
+     - Low
+     - The stated bounds are 4 ``pclk`` cycles after ``pready`` rises, 4
+       after ``rst_n`` falls, 5 after ``rst_n`` rises and 8 after a framing
+       error, each with the synchronizer path that it assumes in the plan.
+     - Runs ``report_apb_reset``, ``report_core_reset`` and
+       ``framing_live``
+   * - RV-7
+     - The plan counted 16 cells for the removed framing bits of the
+       latest report and their hold logic. Each bit has an AO21 and a NOR2
+       besides its flip-flop, and five of the count's inverters serve only
+       these bits, so 29 cells go there and about 34 in all.
+     - Low
+     - The plan's estimate and the ECO's goals were set again from the
+       released netlist before the ECO was run.
+     - Goals of the ECO's sign-off (cells added, removed and resized, nets
+       rerouted)

@@ -12,7 +12,8 @@ it by key prefix, resolves equal prefixes by a key suffix fetched from the
 column buffer, and returns up to four payload columns in the sorted order.
 This document gives what is seen at the ports and registers, fully enough to
 verify the slice from outside. Sizes and timing are in the Sort Slice
-Specification.
+Specification. It describes release 1.1. Section 8 lists what differs in
+release 1.0.
 
 1. Ports
 ========
@@ -242,14 +243,25 @@ Field           Bits   Meaning
 BATCH           16     Number of the batch
 LONG_GROUPS     8      Groups of more than eight records in the batch
 ROW_ERRORS      10     Records whose row is at or above N
-UNMATCHED       10     Responses dropped since the previous report
-FRAMING_ERRORS  8      Framing errors since the core reset, saturating
+UNMATCHED       10     Responses dropped since the previous report or the
+                       core reset, whichever is later
 =============== ====== =====================================================
 
 A record whose row is at or above N is written with the low nine bits of its
 row, and the value gathered for it is not specified. Reports can be made
 faster than the APB side takes them, for batches of a few rows, and then
 only the latest is kept. BATCH shows which one was read.
+
+The framing error count (FRAMING_ERRORS) counts the framing errors since the
+core reset and saturates at 255. It is not part of a report. It is sent to
+the APB side with the latest report whenever either changes, and FRAMING
+shows every framing error within 8 ``pclk`` cycles after the transfer in
+which the error is detected, with no further batch. UNMATCHED stays a field
+of the report: a response dropped after a batch's report is counted in the
+next report's UNMATCHED and is not shown before then.
+
+The bounds in this section and in section 4 assume the clock frequencies of
+section 1.1 and hold while neither reset is active.
 
 4. Resets
 =========
@@ -276,11 +288,18 @@ edges after ``rst_n`` falls is discarded. The ingest, payload source, column buf
 and egress neighbors must be reset by the same ``rst_n``, so that no transfer
 spans a core reset.
 
-The APB side keeps running. Its registers keep their values, CONFIG writes
-are accepted, and ``CONFIG_BUSY`` stays high during the core reset. After the
+The APB side keeps running. CONFIG keeps its value, CONFIG writes are
+accepted, and ``CONFIG_BUSY`` stays high during the core reset. After the
 core leaves reset, the APB side sends the whole configuration again, and
 ``run_ready`` and ``load_ready`` stay low until the core holds it. Batch
 numbers start again from 0.
+
+REPORT_VALID falls within 4 ``pclk`` cycles after ``rst_n`` falls and stays
+low until a report is made after the core reset. FRAMING keeps its value
+through the core reset and shows the cleared count, 0, within 5 ``pclk``
+cycles after ``rst_n`` rises. While REPORT_VALID is low, REPORT_BATCH,
+REPORT_TIES and REPORT_ERRORS are not specified: after a core reset they
+can hold the report from before it.
 
 4.3 APB reset alone
 -------------------
@@ -294,8 +313,14 @@ was accepted before that edge finishes normally. The core then holds
 from a CONFIG write made after the APB reset has arrived, because the
 neighbours' batch size is not known to the slice until software restores
 it. Software writes CONFIG after an APB reset, even with the reset values,
-and the next batch starts once ``CONFIG_BUSY`` has fallen. Reports made
-during the APB reset are not lost: the latest one is delivered after it.
+and the next batch starts once ``CONFIG_BUSY`` has fallen.
+
+The APB reset clears REPORT_VALID, the REPORT registers and FRAMING. After
+every APB reset the latest report made since the core reset, if any, and
+the framing count are sent again, whether they were sent before the reset,
+were in flight at it or were made during it. REPORT_VALID, the REPORT
+registers and FRAMING show them within 4 ``pclk`` cycles after ``pready``
+rises. A read in that time can return REPORT_VALID low and FRAMING 0.
 
 This hold applies only when the core already held a configuration at the
 APB reset. After a core reset, and at power-up with both resets, the core
@@ -343,10 +368,15 @@ outside these ranges sets ``pslverr`` and leaves the register unchanged.
 start of a core reset until the core holds the register's current value. A
 write while it is high is accepted, and the latest value is sent.
 
-``REPORT_VALID`` is high once a report has arrived since the APB reset. The
-REPORT registers and FRAMING change together on one ``pclk`` edge when a
-report arrives. A read of several of them can straddle a report, so software
-reads REPORT_BATCH before and after.
+``REPORT_VALID`` is high once a report made since the core reset has
+arrived, and the REPORT registers then hold the latest one that has
+arrived. The REPORT registers and FRAMING change together on one ``pclk``
+edge when a report arrives, and FRAMING also changes alone when the count
+changes. A read of several of them can straddle a report, so software
+reads STATUS, then REPORT_BATCH, the other REPORT registers and FRAMING,
+then REPORT_BATCH again, and takes the set only when REPORT_VALID was high
+and both REPORT_BATCH values agree. FRAMING can be newer than the report
+read with it.
 
 6. Requests That Meet
 =====================
@@ -375,6 +405,17 @@ batch in one cycle                 rule that the first run record comes
                                    first.
 Report arriving during a REPORT    The registers change together, and the
 read sequence                      read sequence can straddle it.
+Framing error after a batch's      FRAMING shows it within 8 ``pclk``
+report, with no batch following    cycles. The REPORT registers keep the
+                                   report.
+Report transfer in flight when     The transfer is sent again after the APB
+``presetn`` falls                  reset, within 4 ``pclk`` cycles after
+                                   ``pready`` rises.
+Report or framing error in the     Sent in a later transfer, which follows
+cycle in which a transfer leaves   once the first is acknowledged.
+the core
+Core reset after a report          REPORT_VALID falls. FRAMING shows 0 once
+                                   the core has left reset.
 APB transfer in the first cycle    It waits on ``pready`` and completes after
 after presetn rises                the APB side leaves reset.
 Run record in the first cycle      Not accepted until the core holds its
@@ -395,3 +436,27 @@ as synthesized, ``scan_out`` is zero. The chains are stitched during layout,
 and the delivered netlist shifts ``scan_in[k]`` to ``scan_out[k]`` through chain
 k while ``scan_en`` is high. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
 ``pclk``. Flip-flops in a chain invert between stages.
+
+8. Changes from Release 1.0
+===========================
+
+Release 1.1 changes only how reports and the framing count reach the APB
+side. In release 1.0 the behaviour differs as listed below.
+
+=========================== =================================================
+Release 1.1                 Release 1.0
+=========================== =================================================
+FRAMING shows a framing     FRAMING changes only when a report arrives, so a
+error within 8 ``pclk``     framing error after the last report is shown at
+cycles                      the next report, which may never come.
+The latest report since the A report whose transfer is in flight when
+core reset is sent again    ``presetn`` falls can be lost, and REPORT_VALID
+after every APB reset       then stays low until the next report.
+A core reset clears         REPORT_VALID stays high, and the REPORT registers
+REPORT_VALID and, once      and FRAMING keep their values, through a core
+sent, FRAMING               reset.
+UNMATCHED restarts at the   The interface does not state what a core reset
+core reset                  does to UNMATCHED. The count restarts there too.
+=========================== =================================================
+
+No port, address, field or reset value differs between the releases.

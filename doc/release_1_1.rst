@@ -46,7 +46,7 @@ release 1.0 (sections 3, 4.2, 4.3 and 5.2).
    * - C3
      - After a core reset alone, REPORT_VALID stays high, and REPORT_BATCH
        and FRAMING keep the values from before the reset.
-     - REPORT_VALID falls within 3 ``pclk`` cycles after ``rst_n`` falls and
+     - REPORT_VALID falls within 4 ``pclk`` cycles after ``rst_n`` falls and
        stays low until a report is made after the core reset. FRAMING
        shows the core's cleared count within 5 ``pclk`` cycles after
        ``rst_n`` rises.
@@ -55,8 +55,10 @@ UNMATCHED does not follow the count as it changes. It is a field of the
 report and counts the responses dropped between two reports, so a live copy
 would mix a running count with the counts of reported batches, and the
 count would fall back at each report. A response dropped after the last
-report is counted in the next report's UNMATCHED, and a core reset discards
-it. The interface document states this.
+report is counted in the next report's UNMATCHED. The tie resolver's count
+is cleared by the core reset, so UNMATCHED counts the responses dropped
+since the previous report or the core reset, whichever is later. The Sort
+Slice Interface states this from release 1.1 on.
 
 2. Design
 =========
@@ -72,6 +74,11 @@ and it is cleared when a transfer launches. A transfer launches when the
 flag is set, no transfer is in flight and neither reset is active. The
 transfer register takes the latest report, the flag and the framing count
 at that moment, so the count sent is never older than the launch.
+
+A report or a framing error in the cycle of a launch reaches the latest
+report or the count only at the launch edge, after the transfer register
+has taken the older values. Its request therefore wins over the launch's
+clear, and a second transfer follows once the first is acknowledged.
 
 After every reset of either side the pending flag is set, so a transfer
 follows each reset once both sides have left it. This replaces release
@@ -90,7 +97,32 @@ While REPORT_VALID is low, REPORT_BATCH, REPORT_TIES and REPORT_ERRORS
 are not specified: after a core reset they can hold the report from before
 it. FRAMING is specified at all times, within the bounds of section 1.
 
-2.3 Registers and flip-flops
+2.3 Resets of the crossing
+--------------------------
+
+Each flip-flop of the crossing keeps release 1.0's reset, listed below.
+
+=========================== ======== =======================================
+Flip-flop                   Domain   Cleared by
+=========================== ======== =======================================
+Request toggle              ``clk``  Core reset, core copy of the APB reset
+Acknowledge synchronizer    ``clk``  None
+Transfer register           ``clk``  None
+Request synchronizer        ``pclk`` None
+Acknowledge toggle          ``pclk`` APB reset, ``pclk`` copy of the core
+                                     reset
+REPORT registers, FRAMING   ``pclk`` APB reset
+=========================== ======== =======================================
+
+Both toggles are therefore clear before either side leaves a reset, and
+each synchronizer has followed its toggle, because a reset lasts at least
+four ``pclk`` cycles (Sort Slice Interface, section 4.1). No stale request
+is taken after a reset, whatever the number of transfers before it. A
+capture between the core's reset and the ``pclk`` copy of it takes the
+transfer register unchanged, since that register changes only at a
+launch, and the ``pclk`` copy clears REPORT_VALID afterwards.
+
+2.4 Registers and flip-flops
 ----------------------------
 
 The changes per clock domain are listed below. Names are those of the
@@ -133,7 +165,7 @@ report crossing unit.
 
 No register of the map moves or changes width. No port changes.
 
-2.4 Crossing scheme
+2.5 Crossing scheme
 -------------------
 
 The crossing stays a toggle handshake with a held data register.
@@ -145,20 +177,26 @@ No new synchronizer is added. The reset inputs that set ``status_pending``
 and clear ``report_received`` are already synchronized into the domain of
 the register that reads them.
 
-2.5 Bounds
+2.6 Bounds
 ----------
 
 At 800 MHz ``clk`` and 100 MHz ``pclk``, a transfer is captured at most 3
 ``pclk`` edges after its launch (two synchronizer stages and the capture),
 and its acknowledge is seen by ``clk`` at most 3 ``clk`` edges later. A
 framing error that finds a transfer in flight waits for that transfer's
-round trip and then for its own, which is at most 6 ``pclk`` edges, plus
-one edge for each synchronizer that resolves late and the few ``clk``
-cycles of detection. The stated bound is 8 ``pclk`` cycles. After an APB
-reset the core side launches within 4 ``clk`` cycles of ``presetn``
-rising, while the APB side leaves reset 2 ``pclk`` edges after it, so the
-capture comes at most 2 ``pclk`` edges after ``pready`` rises. The stated
-bound is 4.
+round trip and then for its own, at most 7 ``pclk`` edges with the few
+``clk`` cycles of detection. The stated bound is 8 ``pclk`` cycles.
+
+After an APB reset the core's copy is released 2 ``clk`` edges after
+``presetn`` rises, and the launch follows on the next edge, while the APB
+side is released 2 ``pclk`` edges after it, when ``pready`` rises. The
+request synchronizer has no reset, so the capture comes at most 3 ``pclk``
+edges after ``pready`` rises. The stated bound is 4. REPORT_VALID is
+cleared on the 3rd ``pclk`` edge after ``rst_n`` falls, by the ``pclk``
+copy of the core reset, which is a synchronizer of its own from the pin;
+the stated bound is 4. After ``rst_n`` rises the core launches on its 3rd
+``clk`` edge and the APB side captures on the 4th ``pclk`` edge at the
+latest; the stated bound is 5.
 
 3. Implementation
 =================
@@ -168,27 +206,31 @@ bound is 4.
 
 The netlist change is estimated below, in cells of release 1.0's netlist.
 
-============================================= ======= =========
-Item                                          Added   Removed
-============================================= ======= =========
-Three new flip-flops                          3
-Their next-state logic                        6
-``status_pending`` logic against
-``latest_full`` and its logic                 5       4
-``latest.framing_errors`` and their hold
-logic                                                 16
-``report_received`` next-state logic          3       2
-Buffers and resizing from the repair          up to 8
-Total                                         up to 25 up to 22
-============================================= ======= =========
+=================================================== ========== ==========
+Item                                                Added      Removed
+=================================================== ========== ==========
+Three new flip-flops                                3
+Their next-state logic                              4
+``status_pending`` logic, ``latest_full`` and its   4          4
+Framing bits of ``latest`` with their logic                    29
+``report_received`` next-state logic                2          1
+Buffers and resizing from the repair                up to 7
+Total                                               up to 20   34
+=================================================== ========== ==========
+
+The framing bits of ``latest`` are 8 flip-flops, an AO21 and a NOR2 for
+each, and the count's inverters that serve only them (5 of 8).
 
 The transfer register's framing bits need no new cell: the pin that read
 ``latest.framing_errors[i]`` is moved to ``framing_count[i]``, whose
 inverted output has the same polarity. About 20 existing nets are rerouted
 besides the new nets: the scan links around the removed and new
 flip-flops, the reset and framing nets that gain loads, and the moved
-pins. The goals are at most 30 cells added, 30 removed, 10 resized, no
-released cell moved, and at most 80 nets rerouted.
+pins. Filler is counted apart: each new cell removes the filler that it
+covers, about two or three cells, and the final stage fills the rest of
+the freed sites again. The goals are at most 20 cells added, 40 removed
+and 10 resized besides filler, no released cell moved, and at most 80
+nets rerouted.
 
 3.2 Place in the layout
 -----------------------
@@ -216,14 +258,19 @@ previous stage. Every chain keeps its scan input and output ports.
 ===============
 
 The testbench gains a run for each case, which fails on release 1.0's
-RTL and passes on release 1.1's. C1 checks FRAMING within the bound after
-framing errors of both kinds with no batch following. C2 launches a
-report at each phase of the ``pclk`` cycle around ``presetn`` falling and
-checks REPORT_VALID and REPORT_BATCH after the reset. C3 pulses ``rst_n``
-alone after a report and checks REPORT_VALID and FRAMING during and after
-the reset. Each reset is applied alone during traffic, and an APB access
-is made in the first cycle after each reset ends. Every run of release 1.0
-is kept.
+RTL and passes on release 1.1's. C1 (run ``framing_live``) checks FRAMING
+within the bound after framing errors of both kinds with no batch
+following, and sweeps framing errors and reports across every ``clk``
+phase of a transfer. C2 (run ``report_apb_reset``) launches a report at
+each phase around ``presetn`` falling, after an odd and an even number of
+transfers, and checks REPORT_VALID, REPORT_BATCH and FRAMING after the
+reset. C3 (run ``report_core_reset``) pulses ``rst_n`` alone after a report,
+at every phase of a transfer, and checks REPORT_VALID and FRAMING during
+and after the reset. Run ``reset_access`` applies each reset alone during
+traffic and makes an APB access in the first cycle after each reset ends.
+Every run of release 1.0 is kept, and the checks in it that state
+release 1.0's behaviour of reports and FRAMING are changed to release
+1.1's.
 
 The ECO netlist is proved equivalent to the patched RTL synthesized with
 release 1.0's settings, and compared with the patched RTL. The crossing
