@@ -8,7 +8,7 @@ CONFIG  := signoff/$(DESIGN).toml
 BUILD   := build
 THREADS ?= 8
 
-.PHONY: all test ci ci-flow signoff slvt-final slvt-fails early lock xcheck xcheck-fails eco-hold
+.PHONY: all test ci ci-flow signoff signoff-1.0 slvt-final slvt-fails early lock xcheck xcheck-fails eco-hold
 
 all: test
 
@@ -23,12 +23,14 @@ lock:
 	signoff lock
 
 # No control output may be unknown after reset (Icarus, four states)
+XCHECK_DESIGN ?= design.json
+
 xcheck:
-	scripts/xcheck.sh --out $(BUILD)/xcheck
+	scripts/xcheck.sh --design $(XCHECK_DESIGN) --out $(BUILD)/xcheck
 
 # The X check must fail on a control register left without reset
 xcheck-fails:
-	! scripts/xcheck.sh --fault tests/cases/xcheck_fault.patch --out $(BUILD)/xcheck_fault
+	! scripts/xcheck.sh --design $(XCHECK_DESIGN) --fault tests/cases/xcheck_fault.patch --out $(BUILD)/xcheck_fault
 
 .PHONY: wrap-test wrap-test-fails
 
@@ -88,6 +90,15 @@ early: $(BUILD)/$(DESIGN)/3_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
+# Release 1.0 to GDS and its sign-off, then the release 1.1 ECO on its
+# database and the ECO block's sign-off. Both run even after the first
+# fails, and the target fails if either did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
 # The flow to GDS, the whole sign-off run, then the project's own checks
 # for what sign-off does not measure. Every step runs even after an
 # earlier one fails, and the target fails if any did.
@@ -96,7 +107,7 @@ own_checks := xcheck xcheck-fails scan-shift scan-shift-fails slvt-final slvt-fa
 	slack-check slack-check-fails margin-check margin-check-fails \
 	clock-check clock-check-fails handoff handoff-check-fails
 
-signoff: final
+signoff-1.0: final
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(own_checks); do \
@@ -127,6 +138,7 @@ slvt-fails:
 -include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Pictures for the run records

@@ -3,24 +3,27 @@
 # wrap_test.sh    Testbench run across the batch number wrap
 # ------------------------------------------------------------------
 #
-# scripts/wrap_test.sh [--fault PATCH] [--timeout US] [--out DIR]
+# scripts/wrap_test.sh [--design JSON] [--fault PATCH] [--timeout US] [--out DIR]
 #
 # Exit status 0 on BENCH PASS, 1 on a failed run, 2 when the bench
 # cannot be built. With --fault the patch is applied to a copy of the
-# RTL in DIR first.
+# RTL in DIR first. The design file names the RTL and the bench
+# (default design.json).
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/wrap
+design=design.json
 fault=""
 timeout=""
 while [ $# -gt 0 ]; do
     case "$1" in
+        --design)  design=$2;  shift 2 ;;
         --fault)   fault=$2;   shift 2 ;;
         --timeout) timeout=$2; shift 2 ;;
         --out)     out=$2;     shift 2 ;;
-        *)         echo "usage: scripts/wrap_test.sh [--fault PATCH] [--timeout US] [--out DIR]"; exit 2 ;;
+        *)         echo "usage: scripts/wrap_test.sh [--design JSON] [--fault PATCH] [--timeout US] [--out DIR]"; exit 2 ;;
     esac
 done
 
@@ -41,8 +44,9 @@ mkdir -p "$out"
 # Sources
 # ------------------------------------------------------------------
 
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+[ -f "$design" ] || stop "missing $design"
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 models=(rtl/macros/fakeram_256x64.v rtl/macros/fakeram7_128x64.v tests/cases/ICGx1_ASAP7_75t_R.v)
 for file in "${files[@]}" "${bench[@]}" "${models[@]}"; do
     [ -f "$file" ] || stop "missing $file"
@@ -53,7 +57,9 @@ if [ -n "$fault" ]; then
         mkdir -p "$out/copy/$(dirname "$file")"
         cp "$file" "$out/copy/$file"
     done
-    patch -s -p1 -d "$out/copy" < "$fault" || stop "$fault does not apply"
+    # The patch names files from the RTL's root: rtl/NAME.sv
+    root=$(dirname "$(dirname "${files[0]}")")
+    patch -s -p1 -d "$out/copy/$root" < "$fault" || stop "$fault does not apply"
     files=("${files[@]/#/$out/copy/}")
 fi
 

@@ -3,7 +3,10 @@
 # xcheck.sh    Four-state check of control outputs after reset
 # ------------------------------------------------------------------
 #
-# scripts/xcheck.sh [--fault PATCH] [--elaborate] [--out DIR]
+# scripts/xcheck.sh [--design JSON] [--fault PATCH] [--elaborate] [--out DIR]
+#
+# The design file names the RTL (default design.json). A patched copy
+# of the RTL, such as an ECO's, has its own.
 #
 # With --fault the patch is applied to a copy of the RTL in DIR, and the
 # run is expected to report unknown outputs. With --elaborate the RTL is
@@ -15,14 +18,16 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/xcheck
+design=design.json
 fault=""
 elaborate=0
 while [ $# -gt 0 ]; do
     case "$1" in
+        --design) design=$2; shift 2 ;;
         --fault) fault=$2; shift 2 ;;
         --elaborate) elaborate=1; shift ;;
         --out)   out=$2;   shift 2 ;;
-        *)       echo "usage: scripts/xcheck.sh [--fault PATCH] [--elaborate] [--out DIR]"; exit 2 ;;
+        *)       echo "usage: scripts/xcheck.sh [--design JSON] [--fault PATCH] [--elaborate] [--out DIR]"; exit 2 ;;
     esac
 done
 
@@ -34,7 +39,8 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Design files in compile order
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+[ -f "$design" ] || { echo "xcheck: missing $design"; echo "XCHECK FAIL"; exit 1; }
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 for file in "${files[@]}" tests/cases/xcheck_tb.sv tests/cases/ICGx1_ASAP7_75t_R.v; do
     [ -f "$file" ] || { echo "xcheck: missing $file"; echo "XCHECK FAIL"; exit 1; }
 done
@@ -45,7 +51,9 @@ if [ -n "$fault" ]; then
         mkdir -p "$out/copy/$(dirname "$file")"
         cp "$file" "$out/copy/$file"
     done
-    patch -s -p1 -d "$out/copy" < "$fault" || { echo "xcheck: $fault does not apply"; echo "XCHECK FAIL"; exit 1; }
+    # The patch names files from the RTL's root: rtl/NAME.sv
+    root=$(dirname "$(dirname "${files[0]}")")
+    patch -s -p1 -d "$out/copy/$root" < "$fault" || { echo "xcheck: $fault does not apply"; echo "XCHECK FAIL"; exit 1; }
     files=("${files[@]/#/$out/copy/}")
 fi
 

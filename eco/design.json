@@ -1,0 +1,103 @@
+{
+  "top": "sort_slice",
+  "files": [
+    "build/eco/src/rtl/sort_slice_pkg.sv",
+    "build/eco/src/rtl/sram_256x64.sv",
+    "build/eco/src/rtl/sram_128x64.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sync_cell.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/refill_arbiter.sv",
+    "build/eco/src/rtl/merge_leaf.sv",
+    "build/eco/src/rtl/merge_node.sv",
+    "build/eco/src/rtl/run_buffer.sv",
+    "build/eco/src/rtl/merge_tree.sv",
+    "build/eco/src/rtl/tie_resolver.sv",
+    "build/eco/src/rtl/index_buffer.sv",
+    "build/eco/src/rtl/descriptor_queue.sv",
+    "build/eco/src/rtl/payload_loader.sv",
+    "build/eco/src/rtl/gather_scheduler.sv",
+    "build/eco/src/rtl/reorder_buffer.sv",
+    "build/eco/src/rtl/gather_output.sv",
+    "build/eco/src/rtl/gather.sv",
+    "build/eco/src/rtl/config_crossing.sv",
+    "build/eco/src/rtl/report_crossing.sv",
+    "build/eco/src/rtl/apb_registers.sv",
+    "build/eco/src/rtl/sort_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sort_slice_tb",
+    "files": [
+      "build/eco/src/tb/sort_slice_tb_pkg.sv",
+      "build/eco/src/tb/sort_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=merge",
+      "+test=ties",
+      "+test=sizes",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_width",
+      "+test=config",
+      "+test=hazards",
+      "+test=latency",
+      "+test=errors",
+      "+test=framing_live",
+      "+test=report_apb_reset",
+      "+test=report_core_reset",
+      "+test=reset_access"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sort_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_batch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
