@@ -4,6 +4,11 @@
 #
 # CHECK_DB=placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
 #
+# On a routed database, such as an ECO's, CHECK_PLACED names the placed
+# database of the same floorplan, from which the utilization items are
+# taken: the clock tree and the repairs after placement are not part of
+# the starting utilization.
+#
 # A failing item whose key (floorplan_ITEM) stands in signoff/pending
 # is shown as PENDING. A pending row with nothing failing under it is
 # itself a failure.
@@ -15,6 +20,7 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     exit 1
 }
 read_db $::env(CHECK_DB)
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 set results {}
@@ -49,41 +55,61 @@ result outline [expr {abs($notch_share - $flow(notch_share)) < 0.02}] \
 # Utilization over the core and per arm
 # ------------------------------------------------------------------
 
-# The start figure counts every scan flip-flop at the area of the
-# register it replaced, which is the netlist the core was sized for.
-set arm_area(north_west) [expr {($cx - $x0) * ($y1 - $cy)}]
-set arm_area(south)      [expr {($x1 - $x0) * ($cy - $y0)}]
-foreach arm {north_west south} {
-    set start($arm) 0.0
-    set now($arm) 0.0
-}
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
-    set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set arm [expr {$y > $cy ? "north_west" : "south"}]
-    set placed [area $master]
-    set synthesized $placed
-    if {[regexp {^SDFHx([0-9]+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
-        set twin [$db findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
-        if {$twin ne "NULL"} { set synthesized [area $twin] }
+if {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED) ne $::env(CHECK_DB)} {
+    # Utilization items from the placed database, in a session of its own
+    if {![file exists $::env(CHECK_PLACED)]} {
+        puts "FAIL floorplan: no placed database $::env(CHECK_PLACED)"
+        exit 1
     }
-    set start($arm) [expr {$start($arm) + $synthesized}]
-    set now($arm) [expr {$now($arm) + $placed}]
-}
-set start_core [expr {($start(north_west) + $start(south)) / $core_l}]
-set now_core [expr {($now(north_west) + $now(south)) / $core_l}]
-result utilization [expr {$start_core <= $flow(utilization) + 0.005}] \
-    [format "core L %.1f%% at start (target %.0f%%), %.1f%% with scan" \
-        [expr {100 * $start_core}] [expr {100 * $flow(utilization)}] [expr {100 * $now_core}]]
-foreach arm {north_west south} {
-    set value [expr {$start($arm) / $arm_area($arm)}]
-    result utilization_$arm [expr {$value <= $flow(arm_limit)}] \
-        [format "%.1f%% at start (limit %.0f%%), %.1f%% with scan" \
-            [expr {100 * $value}] [expr {100 * $flow(arm_limit)}] [expr {100 * $now($arm) / $arm_area($arm)}]]
+    set status [catch {exec env CHECK_DB=$::env(CHECK_PLACED) CHECK_PLACED=$::env(CHECK_PLACED) \
+        openroad -no_init -exit [info script] 2>@1} placed_log]
+    set found 0
+    foreach line [split $placed_log "\n"] {
+        if {![regexp {^(PASS|FAIL)\s+(utilization\S*)\s+(.*)$} $line -> verdict name detail]} continue
+        lappend results $name $verdict "$detail, on [file tail $::env(CHECK_PLACED)]"
+        incr found
+    }
+    if {$found != 3} {
+        puts $placed_log
+        puts "FAIL floorplan: no utilization items from $::env(CHECK_PLACED)"
+        exit 1
+    }
+} else {
+    # The start figure counts every scan flip-flop at the area of the
+    # register it replaced, which is the netlist the core was sized for.
+    set arm_area(north_west) [expr {($cx - $x0) * ($y1 - $cy)}]
+    set arm_area(south)      [expr {($x1 - $x0) * ($cy - $y0)}]
+    foreach arm {north_west south} {
+        set start($arm) 0.0
+        set now($arm) 0.0
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set arm [expr {$y > $cy ? "north_west" : "south"}]
+        set placed [area $master]
+        set synthesized $placed
+        if {[regexp {^SDFHx([0-9]+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+            set twin [$db findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
+            if {$twin ne "NULL"} { set synthesized [area $twin] }
+        }
+        set start($arm) [expr {$start($arm) + $synthesized}]
+        set now($arm) [expr {$now($arm) + $placed}]
+    }
+    set start_core [expr {($start(north_west) + $start(south)) / $core_l}]
+    set now_core [expr {($now(north_west) + $now(south)) / $core_l}]
+    result utilization [expr {$start_core <= $flow(utilization) + 0.005}] \
+        [format "core L %.1f%% at start (target %.0f%%), %.1f%% with scan" \
+            [expr {100 * $start_core}] [expr {100 * $flow(utilization)}] [expr {100 * $now_core}]]
+    foreach arm {north_west south} {
+        set value [expr {$start($arm) / $arm_area($arm)}]
+        result utilization_$arm [expr {$value <= $flow(arm_limit)}] \
+            [format "%.1f%% at start (limit %.0f%%), %.1f%% with scan" \
+                [expr {100 * $value}] [expr {100 * $flow(arm_limit)}] [expr {100 * $now($arm) / $arm_area($arm)}]]
+    }
 }
 
 # ------------------------------------------------------------------
@@ -330,10 +356,17 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Routed signal wires, on a routed database
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach layer [[$net getWire] getLayers] {
-        if {[$layer getRoutingLevel] > $top_level} { lappend above "wire of [$net getName]" }
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_PATH && $opcode != $odb::dbWireDecoder_JUNCTION} continue
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+            lappend above "wire of [$net getName]"
+            break
+        }
     }
 }
 set ok [expr {$flow(max_signal_layer) eq "M7" && $limit eq $flow(max_signal_layer) && ![llength $above]}]
