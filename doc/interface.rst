@@ -318,9 +318,11 @@ and the next batch starts once ``CONFIG_BUSY`` has fallen.
 The APB reset clears REPORT_VALID, the REPORT registers and FRAMING. After
 every APB reset the latest report made since the core reset, if any, and
 the framing count are sent again, whether they were sent before the reset,
-were in flight at it or were made during it. REPORT_VALID, the REPORT
-registers and FRAMING show them within 4 ``pclk`` cycles after ``pready``
-rises. A read in that time can return REPORT_VALID low and FRAMING 0.
+were in flight at it or were made while ``presetn`` was low. REPORT_VALID,
+the REPORT registers and FRAMING show them within 4 ``pclk`` cycles after
+``pready`` rises. A read in that time can return REPORT_VALID low and
+FRAMING 0. A report made after ``presetn`` rises can miss that transfer
+and follow in the next, up to 5 ``pclk`` cycles after ``pready`` rises.
 
 This hold applies only when the core already held a configuration at the
 APB reset. After a core reset, and at power-up with both resets, the core

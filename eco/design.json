@@ -72,11 +72,7 @@
       "+test=config",
       "+test=hazards",
       "+test=latency",
-      "+test=errors",
-      "+test=framing_live",
-      "+test=report_apb_reset",
-      "+test=report_core_reset",
-      "+test=reset_access"
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

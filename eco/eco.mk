@@ -104,7 +104,7 @@ eco-xcheck-fails: eco-source
 # The whole sign-off run on the ECO block, then the project's own checks
 # on it. The slack check judges the global route, which the ECO does
 # not redo, so it stays with release 1.0.
-eco_own_checks := eco-xcheck eco-xcheck-fails eco-wrap-test eco-scan-shift eco-scan-shift-fails \
+eco_own_checks := eco-xcheck eco-xcheck-fails eco-wrap-test eco-runs-fail eco-scan-shift eco-scan-shift-fails \
 	eco-slvt-final eco-check-floorplan eco-clock-check eco-clock-check-fails eco-handoff eco-handoff-check-fails
 
 signoff-1.1: eco-final

@@ -68,6 +68,20 @@ figure = "nets_rerouted"
 max    = 80
 
 # ------------------------------------------------------------------
+# Release 1.1 bench runs
+# ------------------------------------------------------------------
+
+# The design file holds release 1.0's twelve runs, the most it may
+# hold. The four runs of the release 1.1 change are a second bench of
+# the same top, which counts for the bench, coverage and mutants but
+# not under the release bars.
+[[extra_bench]]
+top       = "sort_slice_tb"
+files     = ["build/eco/src/tb/sort_slice_tb_pkg.sv", "build/eco/src/tb/sort_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=framing_live", "+test=report_apb_reset", "+test=report_core_reset", "+test=reset_access"]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
