@@ -107,7 +107,7 @@ Core L                          198.72 um square less the notch,
 
 The 14 macros are placed as listed below, by the lower-left corner of each
 macro (run P8). The kit has no layout
-for either SRAM, so their cells are empty in the slice's GDS (section 9).
+for either SRAM, so their cells are empty in the slice's GDS (section 10).
 
 ================================= ================== ====== ======== ========
 Instance                          Master             Orient x (um)   y (um)
@@ -618,8 +618,42 @@ copies of the abstract, each on its named port alone. The check of the
 views of run R9 reported 828 ports checked against the abstract,
 the SS, TT and FF models and both modes' constraints, with none failed.
 
-9. Known Limits
+9. Release 1.1
 ===============
+
+Release 1.1 changes the report crossing by an ECO on release 1.0's
+routed block. It has not been signed off, and release 1.0 stays the
+block to integrate; the changes are given here so that software can be
+written for both. Ports, pins, outline, clocks, resets, port budgets and the
+register map are unchanged, and so are the hand-off views' form and the
+rules of section 1.2. Software sees the changes below (Sort Slice
+Interface, sections 3, 4, 5.2 and 8).
+
+=================== ========================================================
+Register            Release 1.1
+=================== ========================================================
+FRAMING             The live framing count. It changes alone within 8
+                    ``pclk`` cycles of a framing error, and with the REPORT
+                    registers when a report arrives.
+STATUS.REPORT_VALID High once a report made since the core reset has arrived.
+                    Cleared by either reset.
+REPORT registers    After every APB reset the latest report made since the
+                    core reset arrives again within 4 ``pclk`` cycles after
+                    ``pready`` rises. Not specified while REPORT_VALID is
+                    low.
+UNMATCHED           Counts the responses dropped since the previous report
+                    or the core reset, whichever is later.
+=================== ========================================================
+
+Software that polls FRAMING no longer needs a batch to follow a framing
+error. After an APB reset, software that needs the last report waits 4
+``pclk`` cycles after ``pready`` rises, or until REPORT_VALID is high, before
+it reads the REPORT registers. A read sequence takes STATUS, REPORT_BATCH,
+the other REPORT registers and FRAMING, then REPORT_BATCH again, and keeps
+the set when REPORT_VALID was high and both REPORT_BATCH values agree.
+
+10. Known Limits
+================
 
 The items below are open or rest on estimates.
 

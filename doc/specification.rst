@@ -24,6 +24,12 @@ read path) sits inside one unit, and it would add abstracts, flat timing and
 a split drop budget. What is seen at the ports and registers is given in the
 Sort Slice Interface, which this document does not repeat.
 
+This document describes release 1.1, which changes the report crossing
+(section 4.1) by an ECO on release 1.0's routed block. Release 1.1 has
+not been signed off; release 1.0 is the signed-off block. Release 1.0's
+RTL and flow are kept, and the change is described in the Sort Slice
+Release 1.1 Change Plan.
+
 2. Units
 ========
 
@@ -253,8 +259,16 @@ Configuration crosses from ``pclk`` to ``clk`` by a toggle request through
 ``sync_cell``, while the transfer register stays stable until the acknowledge
 returns. The transfer register holds the batch size, the column count and a
 written flag, which is set when CONFIG has been written since the last APB
-reset. Reports cross back in the same way. The core applies a configuration
-through the batch descriptor.
+reset. The core applies a configuration through the batch descriptor.
+
+Reports cross back in the same way, as a status rather than single
+reports. The transfer register holds the latest report, a flag that a
+report has been made since the core reset and the live framing count. A
+pending flag is set by a report, by a framing error and during a reset of
+either side, and it launches a transfer when none is in flight. A request
+in the cycle of a launch keeps the flag set, so the newer values follow in
+a second transfer. In release 1.0 the transfer register held one report,
+with the framing count of its time, and was sent once.
 
 4.2 Resets
 ----------
