@@ -22,7 +22,7 @@ eco_openroad := $(eco_env) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
 
 # The ECO stage is redone when its script, the flow's settings or the
 # released database's stage hash change, and the final stage after it
-eco_layout_hash := $(call flow_hash,eco/report_status.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(final_hash) $(FLOW_THREADS))
+eco_layout_hash := $(call flow_hash,eco/report_status.tcl eco/route_changed.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(final_hash) $(FLOW_THREADS))
 eco_final_hash  := $(call flow_hash,flow/final.tcl flow/common.tcl flow/settings.tcl $(flow_sdc),$(eco_layout_hash))
 eco_layout_stamp := $(eco_abs)/stamps/eco_layout.$(eco_layout_hash)
 eco_final_stamp  := $(eco_abs)/stamps/eco_final.$(eco_final_hash)

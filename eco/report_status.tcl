@@ -648,6 +648,18 @@ puts "eco: [llength $pruned] nets keep their wire with fewer pins: [join [lsort 
 tee -variable router_log [list global_route -end_incremental -verbose \
     -congestion_report_file $build_dir/reports/eco_congestion.rpt]
 
+# The incremental global route takes the wire off every net whose pins
+# changed, those that only lost pins included (run E2, seventh attempt:
+# 25 nets besides the 34), so those nets are routed again as well.
+set dropped {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    if {[$net getWire] ne "NULL" || ![dict exists $released_shapes [$net getName]]} continue
+    lappend dropped [$net getName]
+    dict set rerouted [$net getName] $net
+}
+puts "eco: [llength $dropped] nets lost their wire in the incremental global route: [join [lsort $dropped] { }]"
+
 set unguided 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -655,121 +667,87 @@ foreach net [$block getNets] {
 }
 if {$unguided} { flow_fail "$unguided nets have no guide after the incremental global route" }
 
-# Every other routed net is held. Its wire is detached and kept, its
-# shapes stand in as special wires, which the router takes as fixed,
-# and its guides go, since the router rejects guides on a special net
-# (DRT-0218). The held nets keep no guides in the ECO's database.
-# Left regular, the released wires were routed again in every tile: the
-# router's first pass over them found 979 violations, with or without
-# the filler, and went on to repair them across the block.
-proc wire_patches {wire} {
-    set patches {}
-    set count [$wire length]
-    for {set index 0} {$index < $count} {incr index} {
-        if {([$wire getOpcode $index] & 0x1f) != 14} continue
-        lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-            [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-        incr index 3
-    }
-    return $patches
-}
-
-proc hold_shapes {net wire} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set width 0
-    set last ""
-    set last_ext 0
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_PATH} {
-            set layer [$decoder getLayer]
-            set width [$layer getWidth]
-            set last ""
-        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            if {$opcode == $odb::dbWireDecoder_POINT} {
-                lassign [$decoder getPoint] x y
-                set ext [expr {$width / 2}]
-            } else {
-                lassign [$decoder getPoint_ext] x y ext
+# The changed nets are routed in a session of their own
+# (eco/route_changed.tcl), on this database as it stands, with every
+# other routed net held as special wires; their wires come back as
+# encoder steps and are replayed here. Held in this session, with the
+# released wires detached and kept, the router converged and then
+# stopped on signal 11 in its update of the database (run E2, sixth
+# attempt). This session's released wires are never taken off.
+proc replay_wires {file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $file r]
+    set nets {}
+    set encoder ""
+    while {[gets $channel line] >= 0} {
+        set args [lassign $line step]
+        switch -- $step {
+            net {
+                set net [$block findNet [lindex $args 0]]
+                if {$net eq "NULL"} { flow_fail "the route names [lindex $args 0], which the block lacks" }
+                if {[$net getWire] ne "NULL"} { flow_fail "[$net getName] has a wire already" }
+                set encoder [odb::dbWireEncoder]
+                $encoder begin [odb::dbWire_create $net]
+                lappend nets [$net getName]
             }
-            if {$last ne ""} {
-                lassign $last x0 y0
-                set half [expr {$width / 2}]
-                if {$y0 == $y} {
-                    set low [expr {min($x0, $x)}]
-                    set high [expr {max($x0, $x)}]
-                    set low_ext [expr {$x0 < $x ? $last_ext : $ext}]
-                    set high_ext [expr {$x0 < $x ? $ext : $last_ext}]
-                    odb::dbSBox_create $swire $layer [expr {$low - $low_ext}] [expr {$y - $half}] \
-                        [expr {$high + $high_ext}] [expr {$y + $half}] NONE
-                } elseif {$x0 == $x} {
-                    set low [expr {min($y0, $y)}]
-                    set high [expr {max($y0, $y)}]
-                    set low_ext [expr {$y0 < $y ? $last_ext : $ext}]
-                    set high_ext [expr {$y0 < $y ? $ext : $last_ext}]
-                    odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$low - $low_ext}] \
-                        [expr {$x + $half}] [expr {$high + $high_ext}] NONE
-                } else {
-                    flow_fail "[$net getName] has a diagonal segment"
-                }
+            path {
+                lassign $args layer_name type
+                set layer [$tech findLayer $layer_name]
+                if {$layer eq "NULL"} { flow_fail "no layer $layer_name" }
+                $encoder newPath $layer $type
             }
-            set last [list $x $y]
-            set last_ext $ext
-        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            odb::dbSBox_create $swire $via {*}$last NONE
-            set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
-            set width [$layer getWidth]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            # The decoder gives no patch offsets here, so they are read
-            # from the wire's data, in the same order: the rectangle
-            # opcode (14) holds the first and three operands follow.
-            if {![info exists patches]} { set patches [wire_patches $wire] }
-            lassign [lindex $patches 0] dx1 dy1 dx2 dy2
-            set patches [lrange $patches 1 end]
-            lassign $last x y
-            odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
-                [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
-        } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-            set width [[$decoder getRule] getWidth]
-        } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            flow_fail "[$net getName] has a wire opcode ($opcode) that the hold does not read"
+            point { $encoder addPoint {*}$args }
+            techvia {
+                set via [$tech findVia [lindex $args 0]]
+                if {$via eq "NULL"} { flow_fail "no technology via [lindex $args 0]" }
+                $encoder addTechVia $via
+            }
+            via {
+                set via [$block findVia [lindex $args 0]]
+                if {$via eq "NULL"} { flow_fail "the router made via [lindex $args 0], which this block lacks" }
+                $encoder addVia $via
+            }
+            rect { $encoder addRect {*}$args }
+            iterm {
+                set iterm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]]
+                $encoder addITerm $iterm
+            }
+            bterm { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
+            end { $encoder end }
+            default { flow_fail "unparsed line of the route: $line" }
         }
     }
+    close $channel
+    return $nets
 }
-
-set held {}
-set hold_start [clock seconds]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    hold_shapes $net $wire
-    $wire detach
-    $net setSpecial
-    $net clearGuides
-    lappend held $net $wire
-}
-puts "eco: [expr {[llength $held] / 2}] nets held in [expr {[clock seconds] - $hold_start}] s"
 
 # An incremental detailed route can stop at a pin that has no access
 # point (DRT-1231), on a net that the change did not touch. That net's
 # wire goes too, and the route starts again.
 set drc_file $build_dir/reports/eco_drc.rpt
+set route_in $build_dir/eco_route_in.odb
+set route_out $build_dir/reports/eco_route_wires.txt
+set route_log $build_dir/logs/eco_route.log
 set route_start [clock seconds]
 set round_limit 4
 set rounds 0
 set stuck_nets {}
+set openroad_bin [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 while 1 {
     incr rounds
-    file delete $drc_file
-    set status [catch {tee -variable detail_log [list detailed_route -output_drc $drc_file -verbose 1 \
-        -droute_end_iter $flow(route_iterations)]} message]
+    file delete -force $drc_file $route_out $route_in
+    write_db $route_in
+    set status [catch {exec env ECO_ROUTE_IN=$route_in ECO_ROUTE_OUT=$route_out ECO_ROUTE_DRC=$drc_file \
+        $openroad_bin -no_init -exit -threads $flow(route_threads) \
+        [file join [file dirname [file normalize [info script]]] route_changed.tcl] > $route_log 2>@1} message]
+    set channel [open $route_log r]
+    set detail_log [read $channel]
+    close $channel
     if {!$status} break
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        flow_fail "detailed route after the change: $message"
+    if {![regexp {Pin (\S+) does not have access point} $detail_log -> pin_name]} {
+        puts [join [lrange [split $detail_log "\n"] end-30 end] "\n"]
+        flow_fail "detailed route after the change, see $route_log: $message"
     }
     if {$rounds >= $round_limit} { flow_fail "detailed route still stops at $pin_name after $rounds rounds" }
     set iterm [$block findITerm $pin_name]
@@ -778,32 +756,26 @@ while 1 {
     puts "eco: round $rounds stopped at $pin_name, routing [$net getName] again"
     lappend stuck_nets [$net getName]
     dict set rerouted [$net getName] $net
-    set index [lsearch -exact $held $net]
-    if {$index >= 0} {
-        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-        $net clearSpecial
-        set held [lreplace $held $index [expr {$index + 1}]]
-    }
     global_route -start_incremental
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     global_route -end_incremental
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
+file delete -force $route_in
+puts [join [lsearch -all -inline [split $detail_log "\n"] "eco route:*"] "\n"]
 
-# The held nets get their own wires back
-puts "eco: restoring [expr {[llength $held] / 2}] held nets"
-set router_wires 0
-foreach {net wire} $held {
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr router_wires
-    }
-    $wire attach $net
+set replayed [replay_wires $route_out]
+set unrouted {}
+foreach name [dict keys $rerouted] {
+    if {$name ni $replayed} { lappend unrouted $name }
 }
-puts "eco: held nets restored, $router_wires with a wire of the router's removed"
-if {$router_wires} { flow_fail "the router wired $router_wires held nets" }
+set extra {}
+foreach name $replayed {
+    if {![dict exists $rerouted $name]} { lappend extra $name }
+}
+puts "eco: [llength $replayed] wires of the router replayed"
+if {[llength $unrouted]} { flow_fail "nets to route left without a wire: [join $unrouted {, }]" }
+if {[llength $extra]} { flow_fail "the router wired nets outside the change: [join $extra {, }]" }
 
 tee -variable antenna_log [list check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
 set antenna_nets 0
