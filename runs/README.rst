@@ -94,6 +94,8 @@ R11   Trunk 2W, scheduler 2S        global    55.3       0.0       10.4 FF   0 (
 R11   Trunk 2W, scheduler 2S        detailed  -          -         -         -                  25287 -          44d7952
 R12   Trunk rule off, scheduler 2S  global    49.9       0.0       10.5 FF   0 (0 / 0)          -     17,607     d3f2a85
 R12   Trunk rule off, scheduler 2S  detailed  -          -         -         -                  275   -          d3f2a85
+R13   R9 built again, new machine extracted 15.8       0.0       5.0 FF    -                  0     17,621     50beed4
+E2    Release 1.1 ECO, attempt 8    extracted 15.8       0.0       5.0 FF    -                  0     17,618     3c0aa02
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 \* Runs C5 and R8 were made from commits on a build machine that stopped
@@ -152,3 +154,4 @@ run R12). The trials' commit is the one whose scripts ran them.
 - Trials N5 to N8 (the clock trunk's rule and the scheduler's spacing), H1 (the hold
   repair's pace under the rules), B1 and B2 (the two read-back mismatches), and run R11:
   correlation_r11.rst; the trials' scripts: trials/README.rst
+- Run E2, the release 1.1 ECO, and run R13, release 1.0 built again: eco_e2.rst

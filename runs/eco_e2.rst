@@ -43,9 +43,10 @@ crossing's reset NOR2, the framing errors' inverters, the nearest copy
 of ``report_valid`` and of the core reset), so that no long net is routed
 again. 34 nets gained a pin and are routed again. 20 nets only lost pins
 (three ``clk`` leaves, three scan enables, the core reset's trunk
-``net1038``, ``apb_reset_clk`` and local nets) and keep their wires, with
-an open branch to the removed pin; no new cell is placed on a removed
-cell's sites. The new flip-flops keep their predecessors' clock leaf,
+``net1038``, ``apb_reset_clk`` and local nets) and were to keep their
+wires, with an open branch to the removed pin; the incremental global
+route takes their wires off, so they are routed again as well (section
+2, attempt 7). No new cell is placed on a removed cell's sites. The new flip-flops keep their predecessors' clock leaf,
 scan enable, place and chain links, so no clock net is routed again.
 
 2. Route
@@ -78,6 +79,11 @@ Attempt    Set-up                                 Router
                                                   (signal 11) as the router
                                                   wrote its result to the
                                                   database
+7          Route in sessions of their own, on     59 nets routed, 0 violations
+           the held block read from DEF           in 224 s; the script stopped:
+                                                  25 nets outside the 34
+8          Nets whose wire the incremental        Section 5
+           global route took off routed again
 ========== ====================================== ==================================
 
 The router's first pass over the released wires gave the same markers
@@ -101,12 +107,29 @@ wires compared equal shape for shape on all 59,075 routed nets.
 Both crashes came after the router's last report line and before the
 script's next line, so they lie in the router's update of the database,
 with the held nets special and their wires detached. A detailed route of
-a database read from the .odb with held nets is known to crash on this
-machine, while one read from DEF is not. The next attempt therefore routes
-in a session of its own that reads the ECO's DEF with the held nets as
-special nets, and writes the 34 routed wires back into the ECO's database
-with the wire encoder. That attempt was not made: run E2 has no routed
-ECO database, so no fill, GDS, extraction or sign-off of the ECO block.
+held nets on a database read from the .odb is known to crash so, while
+one read from DEF is not.
+
+Attempt 7 (commit 3c0aa02) therefore routes apart from the ECO's session
+(``eco/route_changed.tcl``). The ECO script writes its database after the
+netlist change and the incremental global route. A first session reads
+it, holds every net that has a wire (58,994 nets, in 30 s), and writes
+the held block as DEF with the changed nets' guides. A second session
+reads the DEF and the guides and routes the nets without a wire: 8, 4,
+then 0 violations, in 224 s on 10 threads. Their wires are written as
+wire-encoder steps and replayed into the ECO's database, whose released
+wires are never taken off. The run was built on a replacement machine
+over run R13's build of release 1.0 (section 5).
+
+The router wired 59 nets, not 34. The incremental global route had taken
+the wire off 25 more nets whose pins changed, among them the 20 that only
+lost pins (the clock leaves ``clknet_leaf_25``, ``_27`` and ``_28_clk_regs``,
+``apb_reset_clk``, the core reset's ``net1038``), and also
+``clknet_leaf_20_clk_regs`` and three ``framing_count`` bits. The script
+stopped at its check that the router wires no net outside the change.
+It now counts every net that lost its wire in the incremental global
+route as routed again (attempt 8), so those nets are routed again.
+Attempt 8's result is given in section 5.
 
 3. Testbench
 ============
@@ -153,11 +176,66 @@ failing lines were:
    reset_access       STATUS read in the first pclk cycle after rst_n rose:
                       REPORT_VALID high after the core reset
 
-4. Not Done
+4. Release 1.0 Built Again (Run R13)
+====================================
+
+The build folder of run R9 was lost with its machine. Run R13 is ``make
+final THREADS=8`` from the checkout of commit 50beed4, whose stage
+scripts, settings, RTL and constraints are release 1.0's, into an empty
+build folder on a replacement machine. Its final report gives release
+1.0's figures: setup WNS 15.8 ps at SS and 304.0 ps at FF, hold 12.8 ps
+at SS and 5.0 ps at FF, TNS 0, no slew or capacitance miss, 63,431 cells
+and 17,621.0 um2 of cell area before fill, and five iterations of
+detailed routing. Stage times: synthesis 178 s, clock tree 595 s, global
+route 940 s, detailed route 5,762 s, eco 251 s, final 374 s. Run R13 ran
+neither the sign-off command nor the own checks.
+
+5. Attempt 8
+============
+
+Attempt 8 (commit 3c0aa02, ``make eco-final THREADS=8`` over run R13's
+build) ran the ECO script and release 1.0's final stage to the end:
+eco_layout 773 s, eco_final 311 s. Figures from the script's report and
+the final stage's report of the ECO block:
+
+============================== ============ ============
+Figure                         Release 1.0  ECO block
+============================== ============ ============
+Cells added                    -            12
+Cells removed                  -            34, and 35 filler cells
+Cells resized, moved           -            0, 0
+Nets routed again              -            59 (34 and 25 from the
+                                            incremental global route)
+Other nets whose wire changed  -            31, not yet read
+Detailed route                 -            0 markers, 4 iterations,
+                                            257 s on 10 threads
+Antenna nets                   -            0
+Setup WNS, SS / FF (ps)        15.8 / 304.0 15.8 / 304.0
+Hold WNS, SS / FF (ps)         12.8 / 5.0   12.8 / 5.0
+Slew, capacitance misses       0, 0         0, 0
+Cell area before fill (um2)    17,621.0     17,618.0
+============================== ============ ============
+
+Paths through the added cells have 1,082.7 ps of setup slack and 45.3 ps
+of hold slack at SS, 1,161.9 and 18.1 ps at FF. The timing figures are
+the flow's own extraction with the flow constraints (func mode), not the
+sign-off command's. The script compares every released wire with the
+ECO database's and found 31 nets outside the 59 whose wire differs; which
+nets and how was not read, so it is open whether the replay or the
+comparison differs, and the frozen check of the sign-off command has not
+judged it.
+
+6. Not Done
 ===========
 
-The ECO block was not routed to completion, so the equivalence of the ECO
-netlist with the resynthesized RTL, the frozen figures, timing at SS, TT
-and FF, power, DRC and LVS, the own checks on the ECO block and its
-hand-off views were not run. The X check and the wrap run of the patched
-copy run in CI. No picture of the ECO region was made.
+The sign-off command was not run on the ECO block, so its equivalence
+with the resynthesized RTL, the frozen figures and goals, timing in both
+modes at SS, TT and FF, power, DRC and LVS are not judged, and neither
+are the own checks on the ECO block (shift simulation, clock check,
+SLVT share, floorplan check, static drop) or its hand-off views. The
+goals in the ECO's configuration bound cells removed at 30 and nets
+routed again at 80; attempt 8 removed 34 cells and routed 59 nets, so
+the removal goal would fail as configured and the frozen table needs an
+``except`` entry for the removed cells, which it does not have. No
+picture of the ECO region was made. The X check and the wrap run of the
+patched copy run in CI. There is no release 1.1.

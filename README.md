@@ -235,6 +235,22 @@ equals commit 49067a5's) and release 1.0 stays the signed-off block.
 
 The slack check's row in signoff/pending names all six attempts.
 
+## Release 1.1 (not released)
+
+Release 1.1 changes the report crossing so that the report and status
+registers follow the core (Sort Slice Release 1.1 Change Plan; Sort Slice
+Interface, section 8; integration notes, section 9) by an ECO on release
+1.0's routed database. The patches are in eco/, and `make eco-source`,
+`eco-synth`, `eco-layout`, `eco-final`, `eco-test`, `eco-runs-fail`,
+`signoff-1.0` and `signoff-1.1` build and check it (eco/eco.mk). The ECO
+block was built (run E2, attempt 8, commit 3c0aa02): 12 cells added, 34
+removed, none moved, 59 nets routed again with 0 router markers, setup
+and hold as release 1.0's in the flow's own extraction. The sign-off
+command and the own checks have not been run on it, and its mutant score
+is 28 of 30 against release 1.0's 30 of 30, a listed miss; so there is no
+release 1.1 and release 1.0 stays the signed-off block. The record is
+runs/eco_e2.rst.
+
 ## Release
 
 Release 1.0 is commit 49067a5. Its build is pass B of run R9: `make
