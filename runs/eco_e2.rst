@@ -119,7 +119,7 @@ reads the DEF and the guides and routes the nets without a wire: 8, 4,
 then 0 violations, in 224 s on 10 threads. Their wires are written as
 wire-encoder steps and replayed into the ECO's database, whose released
 wires are never taken off. The run was built on a replacement machine
-over run R13's build of release 1.0 (section 5).
+over run R13's build of release 1.0 (section 4).
 
 The router wired 59 nets, not 34. The incremental global route had taken
 the wire off 25 more nets whose pins changed, among them the 20 that only
