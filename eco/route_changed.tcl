@@ -7,8 +7,10 @@
 # two OpenROAD sessions of their own. The first holds every net that
 # keeps its wire: its shapes stand in as special wires, which the router
 # takes as fixed, and its wire and guides go, since the router rejects
-# guides on a special net (DRT-0218). It writes the held block as DEF
-# and the changed nets' guides. The second reads the DEF and the
+# guides on a special net (DRT-0218). Held shapes near the changed nets'
+# guides are also drawn as obstructions, since the router checks no
+# corner spacing against a special net's shapes. It writes the held
+# block as DEF and the changed nets' guides. The second reads the DEF and the
 # guides, routes the nets that have no wire, and writes their wires as
 # wire-encoder steps to ECO_ROUTE_OUT, which the ECO script replays into
 # its own database. Neither session's database is kept.
@@ -116,6 +118,59 @@ proc hold_shapes {net wire} {
     }
 }
 
+# The router checks no corner spacing between its wires and a special
+# net's shapes (run E3: seven Corner Spacing markers that sign-off found
+# and the route did not), but it does against an obstruction. Each held
+# shape that lies within a bin of a changed net's guides is therefore
+# also drawn as an obstruction on its layer, which the router keeps
+# clear of by every rule. An obstruction is written into the DEF of this
+# session only, never into the ECO's database.
+set keep_bin 1000
+proc bin_range {low high} {
+    global keep_bin
+    return [list [expr {$low / $keep_bin - 1}] [expr {$high / $keep_bin + 1}]]
+}
+proc in_zone {zone x0 y0 x1 y1} {
+    lassign [bin_range $x0 $x1] bx0 bx1
+    lassign [bin_range $y0 $y1] by0 by1
+    for {set bx $bx0} {$bx <= $bx1} {incr bx} {
+        for {set by $by0} {$by <= $by1} {incr by} {
+            if {[dict exists $zone $bx,$by]} { return 1 }
+        }
+    }
+    return 0
+}
+# Obstructions for the shapes of a held net's special wires in the zone
+proc keep_out {net zone} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] vx vy
+                set shapes {}
+                foreach shape [$via getBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} continue
+                    lappend shapes [list $layer [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+                        [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
+                }
+            } else {
+                set shapes [list [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+            foreach shape $shapes {
+                lassign $shape layer x0 y0 x1 y1
+                if {![in_zone $zone $x0 $y0 $x1 $y1]} continue
+                odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # Held nets, in the first session
 if {!$second} {
 set held 0
@@ -123,18 +178,33 @@ set to_route {}
 set hold_start [clock seconds]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        lappend to_route $net
-        continue
+    if {[$net getWire] eq "NULL"} { lappend to_route $net }
+}
+set zone {}
+foreach net $to_route {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lassign [bin_range [$box xMin] [$box xMax]] bx0 bx1
+        lassign [bin_range [$box yMin] [$box yMax]] by0 by1
+        for {set bx $bx0} {$bx <= $bx1} {incr bx} {
+            for {set by $by0} {$by <= $by1} {incr by} { dict set zone $bx,$by 1 }
+        }
     }
+}
+set kept_out 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
     hold_shapes $net $wire
     odb::dbWire_destroy $wire
     $net setSpecial
     $net clearGuides
+    incr kept_out [keep_out $net $zone]
     incr held
 }
 puts "eco route: $held nets held in [expr {[clock seconds] - $hold_start}] s, [llength $to_route] nets without a wire"
+puts "eco route: [dict size $zone] bins of 1 um round the changed nets' guides, $kept_out held shapes drawn as obstructions there"
 write_guides $route_guides
 write_def $route_def
 set status [catch {exec env ECO_ROUTE_DEF=1 [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -exit -threads $flow(route_threads) \
