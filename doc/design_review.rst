@@ -211,6 +211,22 @@ Each is given as above, with the run that found it.
      - Open. The gates' drive and the branches' first buffer placement are
        to be fixed, and the balance judged on routed clock wires.
      - Clock tree check and hold in the sign-off run
+   * - LR-5
+     - The release 1.1 ECO routes its changed nets with every other net
+       held as special wires, so that no released wire moves. Where the
+       neighbour was such a special net, the router's check did not see
+       the corner spacing rule, so its route gave 0 markers while the
+       sign-off command's routing check found seven corner spacing markers
+       on M2 and M3 beside the new wires (run E3).
+     - High
+     - Held shapes within about 2 um of a changed net's guides are also
+       drawn as obstructions in the route session, against which the
+       router checks every rule. The obstructions never reach the ECO's
+       database.
+     - Routing check of the ECO block's sign-off (run E4);
+       runs/trials/corner_visibility.tcl shows the markers with the
+       wires as read and with the obstructions, and none with the held
+       nets as special wires (run E3's ECO block)
 
 3. Review of the Floorplan for Fan-in 7
 =======================================

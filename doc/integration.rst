@@ -622,12 +622,12 @@ the SS, TT and FF models and both modes' constraints, with none failed.
 ===============
 
 Release 1.1 changes the report crossing by an ECO on release 1.0's
-routed block. It has not been signed off (its routing fails the
-sign-off command's corner spacing rule at seven places), and release 1.0
-stays the block to integrate; the changes are given here so that software can be
-written for both. Ports, pins, outline, clocks, resets, port budgets and the
-register map are unchanged, and so are the hand-off views' form and the
-rules of section 1.2. Software sees the changes below (Sort Slice
+routed block. It was signed off in run E4 (commit ceba210), and its
+hand-off views are written from the ECO database (``make eco-handoff``,
+build/eco/sort_slice/handoff). The changes are given here so that
+software can be written for both releases. Ports, pins, outline, clocks,
+resets, port budgets and the register map are unchanged, and so are the
+hand-off views' form and the rules of section 1.2. Software sees the changes below (Sort Slice
 Interface, sections 3, 4, 5.2 and 8).
 
 =================== ========================================================
@@ -685,15 +685,18 @@ Test patterns                    None generated and no fault coverage given.
 Chain order                      Set again by each layout. The chain report
                                  and order file of each build are not
                                  among the hand-off views
-Sign-off                         Release 1.0 (run R9, pass B): SIGNOFF
-                                 PASS. The project's global-route slack
-                                 check fails on 6 of 500
-                                 endpoints (signoff/pending); the flow's
-                                 estimate, not the block, is off there
+Sign-off                         Release 1.0 (run R9, pass B) and release
+                                 1.1 (run E4): SIGNOFF PASS. The project's
+                                 global-route slack check fails on 6 of
+                                 500 endpoints of release 1.0
+                                 (signoff/pending); the flow's estimate,
+                                 not the block, is off there
 Clock skew                       96.1 ps at SS and 69.3 ps at FF against
-                                 100 and 70 ps: little room at FF
-Hold margin                      +4.9 ps at FF inside the block; flat timing
-                                 at a top may read a few picoseconds less
+                                 100 and 70 ps (69.4 ps at FF in release
+                                 1.1): little room at FF
+Hold margin                      +4.9 ps at FF inside the block (+3.8 ps
+                                 in release 1.1); flat timing at a top may
+                                 read a few picoseconds less
 ================================ ==============================================
 
 After run R6 the open items were hold after routing (-44.7 ps at FF),

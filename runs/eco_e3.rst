@@ -163,7 +163,9 @@ route on the ECO's own database, with the released wires as they are,
 was stopped in run E2 (attempts 1 to 3) because the router's first pass
 found 979 markers across the released wiring and would have moved it.
 No route that keeps the released wires and sees the corner rule was
-found in this run.
+found in this run. Run E4 found the cause and the route (eco_e4.rst, sections 2
+and 3): the router's check does not see the corner rule against held
+wires in the form of special wires, and does against obstructions.
 
 5. Own Checks
 =============

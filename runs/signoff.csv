@@ -26,4 +26,4 @@ sort_slice_eco,power_mw,68.8944
 sort_slice_eco,setup_slack_ns,0.015798
 sort_slice_eco,synth_cells,48152
 sort_slice_eco,timed_endpoints,53250
-sort_slice_eco,wire_length_um,467218
+sort_slice_eco,wire_length_um,467219

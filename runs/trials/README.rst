@@ -1,6 +1,6 @@
 ..
    ------------------------------------------------------------------
-   README.rst    Scripts of the correlation trials
+   README.rst    Scripts of the correlation and ECO trials
    ------------------------------------------------------------------
 
 ======================================
@@ -90,3 +90,38 @@ work folder. The flow, the checks and the tests do not use them either.
   (B2): a global route written and read back; ``reference_first.tcl`` and
   ``reference_readback.tcl`` (B2): the registers that the constraints
   count the port delays from, and the slacks with given ones.
+
+Trial V1 of Run E4
+==================
+
+``corner_visibility.tcl`` made the table of run E4's record
+(eco_e4.rst, section 2). It reads an ECO block's final database and the
+ECO route's wire file, gives the nets that the ECO did not route one of
+four forms (``TRIAL_MODE``: ``as_read``, ``special``, ``special_but``
+with the nets of ``TRIAL_KEEP`` left regular, ``obstruction``), and runs
+``drt::check_drc`` once over ``TRIAL_BOX``. Run E3's ECO block is built
+by ``make eco-final THREADS=8`` at commit 62be8ac. With ``E`` that build's
+ECO folder and ``T`` an empty folder::
+
+    env FLOW_BUILD=$T PLATFORM_DIR=$E/platform/asap7 TRIAL_DB=$E/final.odb \
+        TRIAL_WIRES=$E/reports/eco_route_wires.txt TRIAL_BOX="60000 88000 96000 130000" \
+        TRIAL_MODE=special TRIAL_OUT=$T/special.rpt \
+        openroad -no_init -exit -threads 2 runs/trials/corner_visibility.tcl
+
+The seven neighbours of ``special_but`` were
+``TRIAL_KEEP="u_merge_tree/stream_entry[183] u_apb_registers/u_config_crossing/request_toggle
+u_apb_registers/u_config_crossing/_097_ u_apb_registers/u_report_crossing/u_request_sync/_1_
+u_apb_registers/u_report_crossing/_382_ u_apb_registers/u_report_crossing/_320_ config_hold"``.
+The script takes its procedures from ``eco/route_changed.tcl`` as it
+stands, so with a later version the ``obstruction`` form follows that one.
+
+``chain_trace.tcl`` (run E4, eco_e4.rst, section 5) writes the chain
+order of a database in the form of the flow's order file, traced back
+from each chain's scan_out buffer through flip-flops and buffers::
+
+    env TRIAL_DB=$B/final.odb TRIAL_OUT=$T/order.txt TRIAL_CHAINS=8 \
+        openroad -no_init -exit runs/trials/chain_trace.tcl
+    cmp $T/order.txt $B/reports/scan_chains.order
+
+It stops on a net that has no single driver and on a driver that is
+neither a flip-flop's QN nor a buffer.

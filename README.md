@@ -14,7 +14,10 @@ FF in both modes and every physical and electrical check passed. One
 project check stays open and is listed in signoff/pending: the
 global-route slack check, which compares the flow's estimate before
 routing with the extraction, finds 6 of 500 endpoints more than 40 ps
-apart. See Release below.
+apart. See Release below. Release 1.1, an ECO on release 1.0's routed
+block that makes the report and status registers follow the core, is
+commit ceba210; run E4 signed it off, SIGNOFF PASS and SIGNOFF PASS under
+the release bars (see Release 1.1 below).
 
 ![Sort slice, routed](runs/final.png)
 
@@ -235,38 +238,56 @@ equals commit 49067a5's) and release 1.0 stays the signed-off block.
 
 The slack check's row in signoff/pending names all six attempts.
 
-## Release 1.1 (not released)
+## Release 1.1
 
-Release 1.1 changes the report crossing so that the report and status
-registers follow the core (Sort Slice Release 1.1 Change Plan; Sort Slice
-Interface, section 8; integration notes, section 9) by an ECO on release
-1.0's routed database. The patches are in eco/, and `make eco-source`,
-`eco-synth`, `eco-layout`, `eco-final`, `eco-test`, `eco-runs-fail`,
-`eco-picture`, `signoff-1.0` and `signoff-1.1` build and check it
-(eco/eco.mk). `make signoff` signs off release 1.0 and, beside it, the
-ECO block. `make final` still builds release 1.0 alone.
+Release 1.1 is commit ceba210. It changes the report crossing so that the
+report and status registers follow the core (Sort Slice Release 1.1
+Change Plan; Sort Slice Interface, section 8; integration notes, section
+9) by an ECO on release 1.0's routed database: 12 cells added, 34
+removed, none moved or resized, 59 nets routed again and 31 removed with
+their cells, every other wire as released. The patches are in eco/, and
+`make eco-source`, `eco-synth`, `eco-layout`, `eco-final`, `eco-test`,
+`eco-runs-fail`, `eco-picture`, `signoff-1.0` and `signoff-1.1` build and
+check it (eco/eco.mk). `make signoff` signs off release 1.0 and, beside
+it, the ECO block; `make final` still builds release 1.0 alone. Release
+1.1's hand-off views are those of `make eco-handoff`
+(build/eco/sort_slice/handoff).
 
-Run E3 (commit 62be8ac, `make signoff THREADS=8 SIGNOFF_ARGS=--record`)
-gave release 1.0 SIGNOFF PASS again. The ECO block (12 cells added, 34
-removed, none moved or resized, 90 nets rerouted of which 31 were
-removed) passed 28 of the sign-off command's checks, among them
-equivalence with the patched RTL, frozen, the goals, mutants (30 of 30),
-timing in both modes at SS, TT and FF (setup +15.8 ps, hold +3.8 ps at
-FF), DRC and LVS. It failed the routing check on seven corner spacing
-markers on M2 and M3 between wires that the ECO routed and the wires
-beside them. The ECO's route runs on the held block read from DEF, where
-the router and its own check see none of them. Three changes to the
-route did not remove them: the neighbours routed again, blockages at the
-markers, and the held wires kept as fixed wires on the ECO's own
-database, where the router's first pass finds hundreds of violations in
-the released wiring. So there is no release 1.1, and release 1.0
-stays the signed-off block. Every own check passes on the ECO block:
-the shift simulation through all eight chains of its netlist, the X
-check, the wrap run, the clock check (clk skew 96.1 ps at SS and 69.4 ps
-at FF), the SLVT share, the floorplan check, and the hand-off views with
-their read-back, each with its planted faults. The slack check stays with
-release 1.0, since the ECO does not route the block again. The record is
-runs/eco_e3.rst; the ECO's earlier attempts are in runs/eco_e2.rst.
+Run E4 (runs/eco_e4.rst) is `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from a clean checkout of ceba210 over run R14's build of release 1.0, in
+which the ECO's route sees the held wires as obstructions as well as
+special wires (the route of run E3 did not see the corner spacing rule
+against them and failed the routing check at seven places). Both blocks
+gave SIGNOFF PASS (release 1.0 with 27 checks, the ECO block with 28),
+and every own check of both passed but release 1.0's listed slack check. `signoff run
+signoff/sort_slice_eco.toml --release` on that build gave the ECO block
+SIGNOFF PASS under the release bars (29 checks). The run was made twice
+(passes A and B): in pass A the shift simulation of both blocks read a
+chain order file that a stage run out of turn in run E3 had left stale,
+which was put back from the clock tree stage run again and checked
+against the chains traced in the databases (runs/eco_e4.rst, section 5).
+
+| Target | Limit | Release 1.1 (run E4) | Release 1.0 (run R9) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +15.8 ps at SS, +235.7 at TT, +303.1 at FF (func); shift +2.33 ns at SS | +15.8, +234.9, +304.2 ps; +2.33 ns |
+| Hold at SS, TT and FF | >= 0 | +10.9 ps at SS, +11.1 at TT, +3.8 at FF, both modes | +11.2, +11.1, +4.9 ps |
+| Coverage | 90% of lines and branches | 947 of 947 lines, 386 of 386 branches (patched bench) | 938 of 938, 380 of 380 |
+| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles | 816 cycles |
+| Control outputs after reset | never unknown | X check passes on the patched RTL, and fails as planted | passes |
+| Batch number wrap | 65,535 to 0 | 65,545 batches, 0 errors on the patched bench | same |
+| ECO goals | change plan, section 3.1 | 12 cells added (<= 20), 34 removed (<= 40), 0 resized (<= 10), 0 moved, 90 nets rerouted (<= 100) | - |
+| Frozen layout | ports, pins, pin order, outline, placement | 0 changes (34 removed cells listed) | - |
+| SLVT share | <= 28% of instances | 0.0% of 57,757 instances | 0.0% |
+| Static IR drop per rail | <= 3% | 1.31% on VDD, 1.18% on VSS | same |
+| Power | reported | 68.89 mW at TT, func, workload activity | 68.90 mW |
+| Clock insertion and skew | specification, section 8 | clk 284.8 to 380.9 ps at SS (skew 96.1, limit 100), 177.0 to 246.4 ps at FF (69.4, limit 70); pclk skew 11.4 and 7.8 ps | clk skew 96.1 ps at SS, 69.3 at FF |
+| Scan shift | 8 chains | the shift simulation passes through all eight chains of the ECO netlist (1,420, 1,421, 1,416, 1,419, 1,420, 1,421, 1,420 and 119 flip-flops) and fails on a cut chain and on swapped flip-flops | 8 chains |
+| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass | pass |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF PASS (28 checks), and SIGNOFF PASS under the release bars (29) | SIGNOFF PASS |
+
+The slack check stays with release 1.0, since the ECO does not route the
+block again; its row in signoff/pending is release 1.0's.
 
 ![ECO region, new cells framed](runs/eco_region.png)
 
