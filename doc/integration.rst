@@ -647,6 +647,13 @@ UNMATCHED           Counts the responses dropped since the previous report
                     or the core reset, whichever is later.
 =================== ========================================================
 
+The hold slack at FF at the inputs reads 1.1 ps less in release 1.1
+(+3.8 ps, on ``load_data[138]``) than in release 1.0 with the same
+wires near the ports. The mean ``clk`` arrival moved by 0.01 ps with the
+ECO's registers, and the register nearest it, from which the port budgets
+count, became one whose mid arrival is the same but whose early arrival is
+1.1 ps earlier (run E4, section 7).
+
 Software that polls FRAMING no longer needs a batch to follow a framing
 error. After an APB reset, software that needs the last report waits 4
 ``pclk`` cycles after ``pready`` rises, or until REPORT_VALID is high, before
@@ -675,7 +682,12 @@ Supply drop                      Static only, from ideal sources at the M9 pins.
 Extraction                       One set of rules, no RC corners
 Shift timing at the top          No Liberty model of the shift mode
 Port budget reference            The written constraints' reference registers
-                                 can differ from those of sign-off
+                                 can differ from those of sign-off. Registers
+                                 whose mid arrivals lie 0.01 ps apart can
+                                 differ by 1.1 ps in early arrival, so the
+                                 hold at the inputs can move by about that
+                                 much when the choice changes (run E4,
+                                 section 7)
 Clock tree at TT                 No limit is set, and the project's clock check
                                  measures SS and FF
 Capture                          Timed at 10 ns only, not at speed

@@ -101,6 +101,7 @@ R14   R9 built again, new host      extracted 15.8       0.0       5.0 FF    -  
 E3    Release 1.1 ECO, sign-off     sign-off  15.8       0.0       3.8 FF    -                  7     17,618     62be8ac
 V1    Corner rule, held wire forms  trial     -          -         -         -                  -     -          ceba210
 E4    Held wires as obstructions    sign-off  15.8       0.0       3.8 FF    -                  0     17,618     ceba210
+V2    Port reference at FF          trial     -          -         -         -                  -     -          532d483
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 \* Runs C5 and R8 were made from commits on a build machine that stopped
@@ -119,7 +120,9 @@ not of a route; that of B1 and B2 is run R9's global route's, read back as
 the record's section 3 says, with the pin nodes' capacitance put back (B1)
 and with the stage's reference registers (B2). Trial V1 ran outside the flow on run
 E3's ECO database; its figures are the router's marker counts in four
-forms of the held wires (eco_e4.rst, section 2). The detailed rows of runs
+forms of the held wires (eco_e4.rst, section 2). Trial V2 read run E4's
+two sign-off timing runs at FF; its figures are the clock arrivals of
+eco_e4.rst, section 7. The detailed rows of runs
 R10 to R12 give the violations left after the last iteration before each
 was stopped (the second for run R10, the first for run R11, the fifth for
 run R12). The trials' commit is the one whose scripts ran them.
@@ -164,5 +167,5 @@ run R12). The trials' commit is the one whose scripts ran them.
 - Run E2, the release 1.1 ECO, and run R13, release 1.0 built again: eco_e2.rst
 - Run E3, the release 1.1 ECO block through the sign-off command, and run R14, release 1.0
   built again: eco_e3.rst; the ECO region: eco_region.png
-- Trial V1 (which held wires the router's check sees) and run E4, release 1.1 signed off:
-  eco_e4.rst; the trial's scripts: trials/README.rst; the ECO region: eco_region.png
+- Trial V1 (which held wires the router's check sees), run E4, release 1.1 signed off, and
+  trial V2 (the port budgets' reference register at FF): eco_e4.rst; the trial's scripts: trials/README.rst; the ECO region: eco_region.png

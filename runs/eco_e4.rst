@@ -156,7 +156,8 @@ Every figure but the routing check's equals run E3's: the ECO's netlist,
 placement and changed nets are the same, and only the changed nets'
 wires moved. Hold at FF on the ECO block is the input ``load_data[138]``
 into the payload loader, 1.1 ps less than release 1.0's, as in run E3;
-why the port's reference moved by about a picosecond was not traced.
+section 7 gives the cause (trial V2): the port budgets' reference
+register changed.
 
 ``signoff run signoff/sort_slice_eco.toml --release -j 8 --out
 build/signoff/eco_release``, from the same clean checkout on pass B's
@@ -232,7 +233,61 @@ FF, hand-off views with 828 ports and 0 failed, and each check's planted
 faults) but the slack check. The slack check judges the global route,
 which the ECO does not redo, so it is not run on the ECO block.
 
-7. Not Done
+7. Port Reference at FF (Trial V2)
+==================================
+
+The functional constraints count the input and output delays of the
+``clk`` ports from the register that the sign-off command's helper for
+port budgets chooses (``at_mean_arrival``): the ``clk`` register whose mid
+arrival, halfway between its early and late arrival, lies nearest the
+mean of all ``clk`` registers' mid arrivals. Its early arrival is the
+reference of every input's hold check. Trial V2
+(``runs/trials/reference_register.tcl``) loaded each block as the
+sign-off command's timing run of the functional mode at FF does (its
+Liberty list, final database and FF extraction), read the functional
+constraints with the helper, and printed the registers' mean, the chosen
+register and the arrivals of the two registers that the two blocks'
+hold reports name:
+
+=============================== ================== ==================
+FF, functional mode             Release 1.0        ECO block
+=============================== ================== ==================
+``clk`` registers               9,943              9,937
+Mean mid arrival                207.8268 ps        207.8361 ps
+Chosen register                 merge leaf 2       reorder slot 17
+                                ``read_left[1]``   ``stored[6]``
+``read_left[1]``: early, late,  192.71, 222.94,    192.74, 222.98,
+mid                             207.8264           207.8600
+``stored[6]``: early, late,     191.63, 224.04,    191.63, 224.04,
+mid                             207.8361           207.8350
+=============================== ================== ==================
+
+The ECO leaves six fewer ``clk`` registers, and the mean moves by 0.009 ps;
+``read_left[1]``'s mid arrival moves by 0.034 ps with the changed
+extraction of its leaf. The two registers' mid arrivals lie within
+0.03 ps of each other on both blocks, so these shifts flip the choice
+between them. Their early
+arrivals differ by 1.1 ps, since ``stored[6]`` sits behind a slot's clock
+gate and has a wider early-to-late spread. Every input's hold reference
+at FF thus moves 1.1 ps earlier (192.7 to 191.6 ps in the hold reports),
+which is the whole of the change on ``load_data[138]``: its data arrival
+and its capture clock are the same in both reports to the tenth of a
+picosecond. The same choice is made wherever the block is timed with this
+helper, so a top that reads the constraints on another layout may get
+another register and a hold figure at the inputs a picosecond or so
+either way (integration notes, section 9). The shift mode and the other
+corners were not read in this trial.
+
+The steps, from the repository's top folder after ``make signoff``::
+
+    env TRIAL_STA=build/signoff/sort_slice_eco/timing/func/FF/sta.tcl \
+        TRIAL_SDC=constraints/sort_slice_func.sdc TRIAL_HELPER=/opt/signoff/sdc.tcl \
+        TRIAL_PINS='u_merge_tree/g_leaf[2].u_leaf/read_left[1]$_DFFE_PP_/CLK,u_gather/u_reorder_buffer/gen_slot[17].stored[6]$_DFF_P_/CLK' \
+        openroad -no_init -exit -threads 2 runs/trials/reference_register.tcl
+
+with ``sort_slice`` in place of ``sort_slice_eco`` for release 1.0.
+
+8. Not Done
 ===========
 
 - The order files were mended by hand after a stage ran again out of
@@ -246,5 +301,7 @@ which the ECO does not redo, so it is not run on the ECO block.
   nets and not others (section 2), and why two of run E3's trials kept
   their wires, was not traced.
 - The ECO's sign-off figures of run E3 and E4 are equal but for the
-  routing check; the hold at FF on ``load_data[138]``, 1.1 ps below
-  release 1.0's, is still not explained.
+  routing check. The hold at FF on ``load_data[138]``, 1.1 ps below
+  release 1.0's, comes from the choice of the port budgets' reference
+  register (section 7), not from a change near the port; trial V2 read
+  the functional mode at FF only.

@@ -125,3 +125,12 @@ from each chain's scan_out buffer through flip-flops and buffers::
 
 It stops on a net that has no single driver and on a driver that is
 neither a flip-flop's QN nor a buffer.
+
+``reference_register.tcl`` (trial V2, run E4, eco_e4.rst, section 7)
+loads a block as one timing run of the sign-off command does (the run's
+``sta.tcl`` names the Liberty files, the database and the extraction),
+reads the functional constraints with the sign-off helper for port
+budgets, and prints the ``clk`` registers' count and mean mid arrival, the
+register that ``at_mean_arrival`` chooses, and the early, late and mid
+arrivals of the registers named in ``TRIAL_PINS``; the steps are in the
+record. It stops when a named register has no rising ``clk`` arrival.
