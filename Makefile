@@ -145,6 +145,7 @@ slvt-fails:
 -include model/model.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/power.mk
 
 # ------------------------------------------------------------------
 # Pictures for the run records
