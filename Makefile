@@ -90,19 +90,21 @@ early: $(BUILD)/$(DESIGN)/3_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-# Release 1.0 to GDS, then its sign-off beside the release 1.1 ECO on
-# its database and the ECO block's sign-off, six jobs each. Both run to
-# the end, and the target fails if either failed.
+# Release 1.0 to GDS, the release 1.1 ECO on its database and the
+# release 1.2 ECO on release 1.1's, then the three sign-offs side by
+# side, five jobs each. All run to the end, and the target fails if any
+# failed.
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	@$(MAKE) --no-print-directory final || exit 1
-	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_JOBS=6 > $(BUILD)/signoff/signoff-1.0.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_JOBS=6 > $(BUILD)/signoff/signoff-1.1.log 2>&1 & change=$$!; \
-	wait $$release || status=1; \
-	wait $$change || status=1; \
-	cat $(BUILD)/signoff/signoff-1.0.log $(BUILD)/signoff/signoff-1.1.log; \
+	@$(MAKE) --no-print-directory eco-final power-final || exit 1
+	@mkdir -p $(BUILD)/signoff; status=0; pids=(); \
+	for release in 1.0 1.1 1.2; do \
+		$(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=5 > $(BUILD)/signoff/signoff-$$release.log 2>&1 & pids+=($$!); \
+	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	cat $(BUILD)/signoff/signoff-1.0.log $(BUILD)/signoff/signoff-1.1.log $(BUILD)/signoff/signoff-1.2.log; \
 	exit $$status
 
 # The flow to GDS, the whole sign-off run, then the project's own checks

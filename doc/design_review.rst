@@ -448,3 +448,104 @@ after the review.
        released netlist before the ECO was run.
      - Goals of the ECO's sign-off (cells added, removed and resized, nets
        rerouted)
+
+5. Review of the Release 1.2 Change Plan
+========================================
+
+The Sort Slice Release 1.2 Change Plan was reviewed once, against the
+requirements, the specification and the plan alone, before its first ECO
+run. The findings are listed below with their fix and cover. RV-12 and
+RV-13 were found in the first ECO run (run P1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RV-8
+     - Run buffer macro 2's pin had 1.8 ps left to the FF window and 5.9
+       ps at SS. The gate's own delay and the route of its leaf, which the
+       plan counted apart, add up to more than that, and no repair of a
+       path can mend the window.
+     - High
+     - The window is judged on a trial ECO before release. In run P1 the
+       run buffer's leaf, routed again, reached its macros up to 19 ps
+       later at FF. Release 1.2 gates only the gather banks and the index
+       buffer, whose pins moved by 3.5 ps or less, and keeps the run
+       buffer's macros on their buffers (plan, section 4.1).
+     - Clock check on the ECO block at SS and FF, run P2
+   * - RV-9
+     - Six hold buffers take two nets each and six resizes more, so the
+       plan's repair limits reach 72 nets against a goal of 60. A resize
+       to a wider cell can also move a neighbour.
+     - Medium
+     - A repair swaps a cell's flavour first, which keeps footprint, pins
+       and wires. The goals stay as written.
+     - ECO change report and the sign-off's goals
+   * - RV-10
+     - Filler under the gates, if counted, would take the removed cells
+       past the goal of 14.
+     - Medium
+     - The sign-off's frozen check does not count filler, as in release
+       1.1; the configuration says so.
+     - Frozen check and goals of the ECO's sign-off
+   * - RV-11
+     - Mutants that hold a gate's enable or test enable change nothing a
+       port sees, so the locked bench cannot kill them.
+     - Medium
+     - The wrappers hold no operator, and the gate is a kit cell, so no
+       mutant is drawn there. A mutant of a RAM's pins while idle is set
+       aside by the sign-off. The patched copy's mutants are counted as
+       for release 1.1.
+     - Mutant run on the patched copy (30 of 30, 18 of 20)
+   * - RV-12
+     - A cell added at the top of the database's module hierarchy under a
+       hierarchical name is not found by a SPEF reader that walks the
+       hierarchy with ``/``, which then drops its nets' parasitics. In run
+       P1 the ECO's own timing and the clock check read the gates' nets
+       without their wires and missed five hold violations at FF.
+     - High
+     - Each gate is put into a module instance ``u_clock_gate`` of its
+       wrapper, as synthesis builds it.
+     - ECO timing and clock check of run P2 against the sign-off's
+   * - RV-13
+     - The macro inputs' hold was given only at FF. The gate adds 3.8 ps
+       at SS and 1.5 ps at TT.
+     - Low
+     - Hold at SS and TT is part of the sign-off's timing, which the
+       record gives before and after.
+     - Sign-off timing at SS, TT and FF
+   * - RV-14
+     - Paths at other sinks of a rerouted leaf move without touching an
+       added cell, so a repair limited to paths through the gates could
+       not mend them.
+     - Low
+     - The sinks of the leaves routed again count as touched.
+     - Sign-off hold and setup at every corner
+   * - RV-15
+     - If the power run took its activity from the RTL mapped by name, the
+       gated nets would run at the full clock rate and no saving would
+       appear.
+     - Low
+     - The sign-off's workload runs on the final netlist, clock pins
+       included, so each gated pin toggles at its macro's duty.
+     - Sign-off power, and the macro pins' toggle rates in the record
+   * - RV-16
+     - The gate's cell in the ECO netlist (ICGx8DC, LVT) differs in drive
+       and flavour from synthesis's (ICGx1, RVT), which a checker that
+       pairs cells by name could reject.
+     - Low
+     - Both are the kit's latch-based gate with the same function, and
+       the sign-off's equivalence compares functions.
+     - Equivalence of the ECO netlist with the patched RTL resynthesized
+   * - RV-17
+     - The plan left its count of used reads open and its power table
+       0.13 mW short of its total.
+     - Note
+     - The count is in the plan (no unused read), and the table has the
+       macros' pin switching.
+     - runs/trials/macro_duty.py

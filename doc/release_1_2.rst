@@ -7,9 +7,11 @@
 Sort Slice Release 1.2 Change Plan
 ====================================
 
-Release 1.2 recovers power on release 1.1's routed block. Each SRAM macro's
-clock is gated by the macro's own enable, through the project's clock gate
-wrapper. Nothing that a port or software can see changes. The change is an
+Release 1.2 recovers power on release 1.1's routed block. The clock of each
+gather bank and index buffer macro is gated by the macro's own enable,
+through the project's clock gate wrapper. The four run buffer macros keep
+their clocks (section 4.1). Nothing that a port or software can see
+changes. The change is an
 ECO on release 1.1's final database: the RTL of releases 1.0 and 1.1 stays
 as it is, and the RTL change is a third patch that the build applies on top
 of release 1.1's to a copy.
@@ -30,6 +32,7 @@ Part                                                 mW
 Stated macro power added by the sign-off             21.20
 14 macros, Liberty internal (clock pins 30.13)       30.25
 14 macros, Liberty leakage                           1.80
+14 macros, switching of their pins                   0.12
 Standard cells: clock network                        4.30
 Standard cells: sequential                           5.56
 Standard cells: combinational                        5.65
@@ -70,12 +73,13 @@ The eight gather banks show the same duty, and so do the two index halves
 and the four run buffer macros, to four digits: on the workload each group
 is accessed evenly.
 
-The clock-pin power saved is 7.58 mW in the gather banks, 2.80 mW in the
-index buffer and 6.20 mW in the run buffer, 16.58 mW in all. Each gate
-replaces the macro's clock buffer (section 4), whose 15 uW (release 1.1's
-instance power) goes; the gate's own clock pin power and its output net's
-switching at the gated rate take about as much. The prediction is
-**52.3 mW** (68.89 - 16.58), 7.7 mW under the target.
+Gating all 14 macros would save 7.58 mW in the gather banks, 2.80 mW in
+the index buffer and 6.20 mW in the run buffer, 16.58 mW in all. Release
+1.2 gates the gather banks and the index buffer (section 4.1), which saves
+10.38 mW. Each gate replaces the macro's clock buffer (section 4), whose
+15 uW (release 1.1's instance power) goes. The gate's own clock pin power
+and its output net's switching at the gated rate take about as much. The
+prediction is **58.5 mW** (68.89 - 10.38), 1.5 mW under the target.
 
 2.1 Reads whose data nothing uses
 ---------------------------------
@@ -84,30 +88,45 @@ Each enable is already the OR of a write and a granted read: a gather bank
 is enabled by the loader's write or a scheduler read whose data the bank's
 read register takes two cycles later (``return_valid``); a run buffer
 macro by its fill write or a merge leaf's granted refill; an index half by
-its fill write or a drain read of the gather scheduler. A count of the
-enabled cycles in which the read data is then taken by no register is
-given in section 2.2. The patch does not qualify any enable further: a
-narrower enable changes the macros' pins in cycles that the sign-off's
-equivalence and the bench see, and the saving that remains beside the
-target is small.
+its fill write or a drain read of the gather scheduler. The count in
+section 2.2 finds no enabled cycle whose read data is taken by no register,
+so the patch qualifies no enable further.
 
 2.2 Count of used reads
 -----------------------
 
-Counted from an RTL simulation of the locked workload run on release 1.1's
-patched RTL (runs/trials/macro_duty.py): to be filled in before the ECO
-is first run.
+The accesses were counted in an RTL simulation of the locked workload run
+on release 1.1's patched RTL (runs/trials/macro_duty.py, Verilator, BENCH
+PASS). A read is counted as used when its register takes the data on the
+edge after the access and the data goes on (a gather read leaves its
+reorder slot with its keep bit set, an index word enters the scheduler's
+request window, a refill leaves its leaf's queue). The table gives one
+macro of each group, since every macro of a group gave the same counts.
+
+======================= ======== ======== ======== ======== ======== ========
+Macro                   Edges    Enabled  Writes   Reads    Duty     Unused
+                                                                     reads
+======================= ======== ======== ======== ======== ======== ========
+Gather bank             9147     5120     2560     2560     0.5597   0
+Index buffer half       9147     3200     640      2560     0.3498   0
+Run buffer macro        9147     2560     1280     1280     0.2799   0
+======================= ======== ======== ======== ======== ======== ========
+
+The duties equal the sign-off's gate-level figures to four digits. On a
+copy of the RTL that enables each macro again in the cycle after every
+read, the script counts those reads as unused on all 14 macros.
 
 3. The gate
 ===========
 
-Each SRAM wrapper (``sram_256x64``, ``sram_128x64``) gains an input
-``test_enable`` and a ``clock_gate`` instance, ``u_clock_gate``, between
-its clock and the macro's clock pin. The gate's enable is the wrapper's
-``enable``, the macro's ``ce_in``. Its test enable is ``scan_en``, as for
-every other gate of the slice (the gather unit and the run buffer already
-take ``test_enable``; the index buffer gains the port). The gate has no
-reset of its own.
+The 128x64 wrapper (``sram_128x64``, the index buffer's) and a gated copy
+of the 256x64 wrapper (``sram_256x64_gated``, the gather banks') gain an
+input ``test_enable`` and a ``clock_gate`` instance, ``u_clock_gate``,
+between their clock and the macro's clock pin. The run buffer keeps the
+plain ``sram_256x64``. The gate's enable is the wrapper's ``enable``, the
+macro's ``ce_in``. Its test enable is ``scan_en``, as for every other gate
+of the slice (the gather unit already takes ``test_enable``, and the index
+buffer gains the port). The gate has no reset of its own.
 
 The wrapper's cell is ICGx1 (RVT), which the flow sizes to ICGx3 (RVT)
 before the clock tree for every other gate. Neither can drive a 25 fF
@@ -176,8 +195,38 @@ check after the ECO judges it.
 
 An ICGx3 (RVT) in place of the buffer would put run buffer macro 2 near
 262 ps at FF and the gather banks near 390 ps at SS, both outside the
-window; taken from a point above the leaf, the gate would need a long new
+window. Taken from a point above the leaf, the gate would need a long new
 clock wire at the macro's pin.
+
+4.1 Run P1 and the run buffer
+-----------------------------
+
+The first ECO run (run P1) gated all 14 macros. Its route was clean, but
+the leaf that feeds the four run buffer macros (``clknet_4_10``, from
+(65, 195) um down to the macros at y = 145 um, with 10 leaf buffers
+besides) came out of the route of its changed pins with a slower tree:
+at FF, on the sign-off's parasitics and derates removed, the run buffer
+macro pins arrived up to 19 ps later than in release 1.1 (264.2 ps for
+macro 2) and the leaf buffer inputs on that net up to 15.6 ps later. The
+sign-off found five hold violations at FF, all captured under that leaf
+(-11.0 ps at a merge leaf register, -6.2 ps at run buffer macro 3's
+enable), and the FF window was past its limit. The leaves of the gather
+banks and the index buffer moved their macro pins by 3.5 ps or less.
+
+Release 1.2 therefore gates the gather banks and the index buffer. The
+run buffer's wrappers stay as in release 1.1, and the gather banks take a
+gated copy of the 256x64 wrapper (``sram_256x64_gated``). Gating the run
+buffer as well needs a route of its leaf that keeps the released tree,
+which the ECO's route of whole nets does not give.
+
+Run P1 also showed that a cell added at the top of the database's module
+hierarchy with a hierarchical name (``u_gather/u_bank_0/u_clock_gate/u_cell``)
+is not found by a SPEF reader that walks the hierarchy with ``/``, which
+then drops its nets' parasitics: the ECO's own timing and the clock check
+read the new nets without their wires, while the sign-off, which reads its
+SPEF with another divider, read them whole. The ECO therefore puts each
+gate into a module instance ``u_clock_gate`` of its wrapper, as synthesis
+builds it.
 
 5. Timing that moves
 ====================
@@ -212,28 +261,33 @@ that path.
 6. Netlist change and goals
 ===========================
 
+The goals below were written for 14 gates before run P1, and stand
+unchanged for the 10 gates of release 1.2.
+
 ==================================================== ====== ======= =======
 Item                                                 Added  Removed Resized
 ==================================================== ====== ======= =======
-Clock gates, one a macro                             14
+Clock gates, one a macro (10 in release 1.2)         14
 Macro clock buffers that the gates replace                  14
 Repair of touched paths (hold buffers, resizing)     up to 6        up to 6
 Total, the goals of the ECO's sign-off               20     14      6
 ==================================================== ====== ======= =======
 
-No released cell moves (goal 0).
+No released cell moves (goal 0). A repair swaps a cell's flavour first,
+since the flavours share footprint and pins and no wire moves.
 
 Nets routed again: each gate gains its macro's clock net (its output),
-the leaf net that fed the buffer (six leaf nets feed the 14 buffers), the
-macro's enable net, and one ``scan_en`` net, the copy whose pins lie
-nearest the gate: 14 + 6 + 14 + at most 14 = 48, with up to 12 more for
+the leaf net that fed the buffer (six leaf nets fed the 14 buffers, five
+feed the 10), the macro's enable net, and one ``scan_en`` net, the copy
+whose pins lie nearest the gate: 14 + 6 + 14 + at most 14 = 48 for 14
+gates (10 + 5 + 10 + at most 10 = 35 for 10), with up to 12 more for
 repair buffers and nets whose wire the incremental global route takes off.
 **Goal: at most 60 nets rerouted.** The sign-off counts a net removed with
 its cells as rerouted; no net is removed here, since each buffer's output
 net is kept for the gate.
 
-These goals are committed before the ECO is first run, and are not raised
-after a count.
+These goals are not raised after a count. They were written into the
+sign-off configuration before run P1 and committed after it, unchanged.
 
 7. Equivalence
 ==============
