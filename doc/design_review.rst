@@ -454,8 +454,8 @@ after the review.
 
 The Sort Slice Release 1.2 Change Plan was reviewed once, against the
 requirements, the specification and the plan alone, before its first ECO
-run. The findings are listed below with their fix and cover. RV-12 and
-RV-13 were found in the first ECO run (run P1).
+run. The findings are listed below with their fix and cover. RV-12 was
+found in the first ECO run (run W1).
 
 .. list-table::
    :header-rows: 1
@@ -472,12 +472,12 @@ RV-13 were found in the first ECO run (run P1).
        plan counted apart, add up to more than that, and no repair of a
        path can mend the window.
      - High
-     - The window is judged on a trial ECO before release. In run P1 the
+     - The window is judged on a trial ECO before release. In run W1 the
        run buffer's leaf, routed again, reached its macros up to 19 ps
        later at FF. Release 1.2 gates only the gather banks and the index
        buffer, whose pins moved by 3.5 ps or less, and keeps the run
        buffer's macros on their buffers (plan, section 4.1).
-     - Clock check on the ECO block at SS and FF, run P2
+     - Clock check on the ECO block at SS and FF, run W2
    * - RV-9
      - Six hold buffers take two nets each and six resizes more, so the
        plan's repair limits reach 72 nets against a goal of 60. A resize
@@ -506,12 +506,12 @@ RV-13 were found in the first ECO run (run P1).
      - A cell added at the top of the database's module hierarchy under a
        hierarchical name is not found by a SPEF reader that walks the
        hierarchy with ``/``, which then drops its nets' parasitics. In run
-       P1 the ECO's own timing and the clock check read the gates' nets
+       W1 the ECO's own timing and the clock check read the gates' nets
        without their wires and missed five hold violations at FF.
      - High
      - Each gate is put into a module instance ``u_clock_gate`` of its
        wrapper, as synthesis builds it.
-     - ECO timing and clock check of run P2 against the sign-off's
+     - ECO timing and clock check of run W2 against the sign-off's
    * - RV-13
      - The macro inputs' hold was given only at FF. The gate adds 3.8 ps
        at SS and 1.5 ps at TT.

@@ -198,10 +198,10 @@ An ICGx3 (RVT) in place of the buffer would put run buffer macro 2 near
 window. Taken from a point above the leaf, the gate would need a long new
 clock wire at the macro's pin.
 
-4.1 Run P1 and the run buffer
+4.1 Run W1 and the run buffer
 -----------------------------
 
-The first ECO run (run P1) gated all 14 macros. Its route was clean, but
+The first ECO run (run W1) gated all 14 macros. Its route was clean, but
 the leaf that feeds the four run buffer macros (``clknet_4_10``, from
 (65, 195) um down to the macros at y = 145 um, with 10 leaf buffers
 besides) came out of the route of its changed pins with a slower tree:
@@ -219,7 +219,7 @@ gated copy of the 256x64 wrapper (``sram_256x64_gated``). Gating the run
 buffer as well needs a route of its leaf that keeps the released tree,
 which the ECO's route of whole nets does not give.
 
-Run P1 also showed that a cell added at the top of the database's module
+Run W1 also showed that a cell added at the top of the database's module
 hierarchy with a hierarchical name (``u_gather/u_bank_0/u_clock_gate/u_cell``)
 is not found by a SPEF reader that walks the hierarchy with ``/``, which
 then drops its nets' parasitics: the ECO's own timing and the clock check
@@ -261,7 +261,7 @@ that path.
 6. Netlist change and goals
 ===========================
 
-The goals below were written for 14 gates before run P1, and stand
+The goals below were written for 14 gates before run W1, and stand
 unchanged for the 10 gates of release 1.2.
 
 ==================================================== ====== ======= =======
@@ -287,7 +287,7 @@ its cells as rerouted; no net is removed here, since each buffer's output
 net is kept for the gate.
 
 These goals are not raised after a count. They were written into the
-sign-off configuration before run P1 and committed after it, unchanged.
+sign-off configuration before run W1 and committed after it, unchanged.
 
 7. Equivalence
 ==============

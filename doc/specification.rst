@@ -24,11 +24,12 @@ read path) sits inside one unit, and it would add abstracts, flat timing and
 a split drop budget. What is seen at the ports and registers is given in the
 Sort Slice Interface, which this document does not repeat.
 
-This document describes release 1.1, which changes the report crossing
-(section 4.1) by an ECO on release 1.0's routed block. Release 1.1 has
-not been signed off; release 1.0 is the signed-off block. Release 1.0's
-RTL and flow are kept, and the change is described in the Sort Slice
-Release 1.1 Change Plan.
+This document describes release 1.2. Release 1.1 changed the report
+crossing (section 4.1) by an ECO on release 1.0's routed block, and
+release 1.2 gates the clocks of the gather banks and the index buffer
+(section 3.1) by an ECO on release 1.1's. Release 1.0's RTL and flow are
+kept, and the changes are described in the Sort Slice Release 1.1 and
+Release 1.2 Change Plans.
 
 2. Units
 ========
@@ -239,6 +240,30 @@ The project writes the behavioural model of both macros, because the kit's
 each write into the old word. Both models write the new word and give read
 data one cycle after a read access. All signal pins lie on the macro's west
 (long) edge on M4, so macros are placed in R0 or MY only.
+
+3.1 Macro clock gating
+----------------------
+
+A macro does nothing on a clock edge at which ``ce_in`` is low and keeps its
+read data, so from release 1.2 on the clock of each gather bank and index
+buffer macro is gated by the macro's own enable. The gate is the project's
+clock gate wrapper in the SRAM wrapper (``sram_256x64_gated``,
+``sram_128x64``), with ``scan_en`` on its test enable as for every other
+gate, so that in scan shift every macro sees every pulse. The run buffer's
+four macros keep an ungated clock, because the route of their clock leaf
+after the change made the tree too slow for the ``clk`` window at FF
+(Sort Slice Release 1.2 Change Plan, section 4.1).
+
+============ ===== ============== ================ ============================
+Group        Count Clock          Workload duty    Enable
+============ ===== ============== ================ ============================
+Gather banks 8     gated          0.560            Loader write or granted read
+Index buffer 2     gated          0.350            Fill write or drain read
+Run buffer   4     ungated        0.280            Fill write or refill grant
+============ ===== ============== ================ ============================
+
+In layout each gate is an ICGx8DC (LVT) in place of the macro's clock
+buffer, whose delay it matches within 1 ps at FF and 4 ps at SS.
 
 4. Clocks, Resets and Modes
 ===========================

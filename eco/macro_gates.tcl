@@ -41,11 +41,13 @@ proc release_procs {path names} {
     }
 }
 
-release_procs [file join [file dirname [file normalize [info script]]] report_status.tcl] {
+set eco_dir [file dirname [file normalize [info script]]]
+release_procs [file join $eco_dir report_status.tcl] {
     cell pin_net net master_of driver output_net signal_loads copies center
     instance_states net_pins wire_shapes read_parasitics
-    row_sites mark place_near make_net make_cell reconnect replay_wires touched_slacks
+    row_sites mark make_net make_cell reconnect replay_wires touched_slacks
 }
+release_procs [file join $eco_dir route_changed.tcl] {wire_patches}
 
 # ------------------------------------------------------------------
 # Released block
@@ -116,7 +118,7 @@ foreach inst [$block getInsts] {
 # Free sites
 # ------------------------------------------------------------------
 
-# Rows and their occupancy in a window, for place_near and mark
+# Rows and their occupancy in a window, for place_clear and mark
 proc occupy {window} {
     global rows occupancy site_width
     set block [ord::get_db_block]
@@ -153,6 +155,181 @@ proc occupy {window} {
 }
 
 # ------------------------------------------------------------------
+# M2 clearance
+# ------------------------------------------------------------------
+
+# Unlike the cells of release 1.1's change, a clock gate draws M2: its
+# clock pin's strap and obstructions. Where a released M2 wire crosses
+# them, the sign-off's route check finds shorts and end-of-line markers
+# that the ECO's route, which holds the released wires, does not (run
+# W1: 56 shorts on M2). A gate therefore goes to the nearest free sites
+# that no released M2 shape comes within a spacing of, across the wire
+# and an end-of-line keep-out along it.
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set clear_across [dbu 0.018]
+set clear_along [dbu 0.09]
+
+proc cell_boxes {inst layer} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    set boxes {}
+    foreach box $shapes {
+        if {[$box getTechLayer] ne $layer} continue
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        lappend boxes [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
+    }
+    return $boxes
+}
+
+# Segments, via pads and patches of a wire on one layer
+proc wire_boxes {wire layer} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set boxes {}
+    set current ""
+    set width 0
+    set last ""
+    set last_ext 0
+    set patches [wire_patches $wire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+            set current [$decoder getLayer]
+            set width [$current getWidth]
+            set last ""
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+                set ext [expr {$width / 2}]
+            } else {
+                lassign [$decoder getPoint_ext] x y ext
+            }
+            if {$last ne "" && $current eq $layer} {
+                lassign $last x0 y0
+                set half [expr {$width / 2}]
+                set reach [expr {max($ext, $last_ext)}]
+                lappend boxes [list [expr {min($x0, $x) - $reach}] [expr {min($y0, $y) - $half}] \
+                    [expr {max($x0, $x) + $reach}] [expr {max($y0, $y) + $half}]]
+            }
+            set last [list $x $y]
+            set last_ext $ext
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            lassign $last x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne $layer} continue
+                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+            set current [expr {$current eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            set width [$current getWidth]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lassign [lindex $patches 0] dx0 dy0 dx1 dy1
+            set patches [lrange $patches 1 end]
+            if {$current eq $layer} {
+                lassign $last x y
+                lappend boxes [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Released M2 shapes of the nets whose guides reach into a window
+proc held_boxes {window} {
+    global m2
+    lassign $window wx0 wy0 wx1 wy1
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set near 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+            set near 1
+            break
+        }
+        if {!$near} continue
+        foreach box [wire_boxes $wire $m2] {
+            lassign $box x0 y0 x1 y1
+            if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} continue
+            lappend boxes [list {*}$box $net]
+        }
+    }
+    return $boxes
+}
+
+# Nets whose held M2 shapes come too near a cell's M2 shapes
+proc m2_conflicts {inst held} {
+    global m2 clear_across clear_along
+    set nets {}
+    foreach shape [cell_boxes $inst $m2] {
+        lassign $shape a0 b0 a1 b1
+        foreach box $held {
+            lassign $box x0 y0 x1 y1 net
+            if {$x1 <= $a0 - $clear_along || $x0 >= $a1 + $clear_along} continue
+            if {$y1 <= $b0 - $clear_across || $y0 >= $b1 + $clear_across} continue
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# The nearest free sites inside a window, by distance from a point, with
+# no M2 conflict. Where every run of free sites has one, the fewest.
+proc place_clear {inst point window held} {
+    global rows occupancy site_width
+    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+    lassign $window wx0 wy0 wx1 wy1
+    set candidates {}
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $wy0 || [$row_box yMax] > $wy1} continue
+        set dy [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - [lindex $point 1])}]
+        set sites [dict get $occupancy [$row getName]]
+        set run 0
+        for {set index 0} {$index < [llength $sites]} {incr index} {
+            if {[lindex $sites $index] == 2} { set run 0; continue }
+            incr run
+            if {$run < $width} continue
+            set x [expr {[$row_box xMin] + ($index - $width + 1) * $site_width}]
+            if {$x < $wx0 || $x + $width * $site_width > $wx1} continue
+            lappend candidates [list [expr {abs($x + $width * $site_width / 2 - [lindex $point 0]) + $dy}] $row $x]
+        }
+    }
+    if {![llength $candidates]} { flow_fail "no free sites for [$inst getName]" }
+    set best ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance row x
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        set conflicts [m2_conflicts $inst $held]
+        if {$best eq "" || [llength $conflicts] < [llength [lindex $best 3]]} {
+            set best [list $distance $row $x $conflicts]
+        }
+        if {![llength $conflicts]} break
+    }
+    lassign $best distance row x conflicts
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    mark $inst 2
+    return $conflicts
+}
+
+# ------------------------------------------------------------------
 # Gates
 # ------------------------------------------------------------------
 
@@ -162,7 +339,7 @@ proc occupy {window} {
 # and the scan enable copy with an SE pin nearest the macro pin. The run
 # buffer's macros keep their buffers, since the leaf that feeds them,
 # routed again, reached them and its other sinks up to 19 ps later at FF
-# (run P1).
+# (run W1).
 set gate_master ICGx8DC_ASAP7_75t_L
 set gated_units {u_gather u_index_buffer}
 set scan_enables [copies [net scan_en]]
@@ -190,7 +367,8 @@ proc nearest_scan_enable {point} {
 }
 
 set gates {}
-set window_half [dbu 8]
+set crossed {}
+set window_half [dbu 12]
 foreach macro $macros {
     set name [$macro getName]
     set scope [file dirname $name]
@@ -219,11 +397,14 @@ foreach macro $macros {
     $module addInst $gate
 
     lassign $point x y
-    occupy [list [expr {$x - $window_half}] [expr {$y - $window_half}] [expr {$x + $window_half}] [expr {$y + $window_half}]]
-    place_near $gate $point
+    set window [list [expr {$x - $window_half}] [expr {$y - $window_half}] [expr {$x + $window_half}] [expr {$y + $window_half}]]
+    occupy $window
+    set conflicts [place_clear $gate $point $window [held_boxes $window]]
+    lappend crossed {*}$conflicts
     lappend gates $gate
-    puts [format "eco: %-34s gate at %s, clock %s, enable %s, scan enable %s" $name \
-        [join [lmap v [$gate getLocation] {microns $v}] ,] [$leaf getName] [$enable getName] [$scan_enable getName]]
+    puts [format "eco: %-34s gate at %s, clock %s, enable %s, scan enable %s, M2 crossed by %d nets" $name \
+        [join [lmap v [$gate getLocation] {microns $v}] ,] [$leaf getName] [$enable getName] [$scan_enable getName] \
+        [llength $conflicts]]
 }
 
 global_connect
@@ -258,11 +439,16 @@ if {[llength $moved]} { flow_fail "released cells moved: [join $moved {, }]" }
 # Route
 # ------------------------------------------------------------------
 
-# Every net with a new pin loses its wire and is routed again. No net
-# here only loses pins.
+# Every net with a new pin loses its wire and is routed again, and so
+# does a released net whose M2 wire crosses a gate that no clear sites
+# could take. No net here only loses pins.
 set pins_now [net_pins]
 set rerouted {}
 set pruned {}
+foreach net [lsort -unique $crossed] {
+    dict set rerouted [$net getName] $net
+    odb::dbWire_destroy [$net getWire]
+}
 dict for {name pins} $pins_now {
     if {[dict exists $released_pins $name]} {
         set gained 0

@@ -144,3 +144,19 @@ power-clock-check-fails: power-final
 
 power-handoff-check-fails: power-handoff
 	@$(MAKE) --no-print-directory handoff-check-fails FLOW_BUILD=$(power_flow)
+
+# ------------------------------------------------------------------
+# Picture for the run record
+# ------------------------------------------------------------------
+
+.PHONY: power-picture
+
+# The gated macros' clock pins with a white frame round each gate,
+# committed as runs/power_region.png
+power-picture: power-final
+	ECO_DB=$(power_flow)/final.odb ECO_CHANGE=$(power_flow)/reports/eco_change.rpt \
+		ECO_PICTURE=$(power_abs)/images/power_region.png ECO_FRAMES=$(power_abs)/images/power_frames.mvg \
+		$(OPENROAD) -no_init -exit eco/eco_picture.tcl
+	@frames=(); while read -r frame; do frames+=(-draw "$$frame"); done < $(power_abs)/images/power_frames.mvg; \
+	convert $(power_abs)/images/power_region.png -fill none -stroke white -strokewidth 4 \
+		"$${frames[@]}" -colors 128 runs/power_region.png
