@@ -27,3 +27,17 @@ sort_slice_eco,setup_slack_ns,0.015798
 sort_slice_eco,synth_cells,48152
 sort_slice_eco,timed_endpoints,53250
 sort_slice_eco,wire_length_um,467219
+sort_slice_power,bench_batch_cycles,816
+sort_slice_power,cell_area_um2,8308.5
+sort_slice_power,core_area_um2,39489.6
+sort_slice_power,die_area_um2,41225.2
+sort_slice_power,excepted_endpoints,694
+sort_slice_power,exceptions,15
+sort_slice_power,hold_slack_ns,0.003209
+sort_slice_power,max_delays_ns,11.25
+sort_slice_power,period_ns,1.25
+sort_slice_power,power_mw,58.4697
+sort_slice_power,setup_slack_ns,0.015799
+sort_slice_power,synth_cells,48162
+sort_slice_power,timed_endpoints,53280
+sort_slice_power,wire_length_um,467476

@@ -26,9 +26,9 @@ done
 chains=${chains:-$(dirname "$netlist")/reports/scan_chains.rpt}
 order=${chains%.rpt}.order
 platform=${PLATFORM_DIR:-build/sort_slice/platform/asap7}
-# Clock gate models: the RTL's gate and the drive that the clock stage
-# gives every gate
-clock_gates=(tests/cases/ICGx1_ASAP7_75t_R.v tests/cases/ICGx3_ASAP7_75t_R.v)
+# Clock gate models: the RTL's gate, the drive that the clock stage
+# gives every gate, and release 1.2's macro clock gates
+clock_gates=(tests/cases/ICGx1_ASAP7_75t_R.v tests/cases/ICGx3_ASAP7_75t_R.v tests/cases/ICGx8DC_ASAP7_75t_L.v)
 
 stop() {
     echo "scan_shift: $1"
