@@ -454,8 +454,8 @@ after the review.
 
 The Sort Slice Release 1.2 Change Plan was reviewed once, against the
 requirements, the specification and the plan alone, before its first ECO
-run. The findings are listed below with their fix and cover. RV-12 was
-found in the first ECO run (run W1).
+run. The findings are listed below with their fix and cover. RV-12 and
+RV-13 were found in the first ECO run (run W1).
 
 .. list-table::
    :header-rows: 1
@@ -513,20 +513,31 @@ found in the first ECO run (run W1).
        wrapper, as synthesis builds it.
      - ECO timing and clock check of run W2 against the sign-off's
    * - RV-13
+     - Every clock gate of the kit draws M2 (its clock pin's strap and
+       obstructions). Placed on free sites that released M2 wires cross,
+       the gates shorted with them in run W1 (56 shorts), which the ECO's
+       route, holding the released wires, did not report.
+     - High
+     - Each gate goes to the nearest free sites in a 12 um window that no
+       released M2 shape comes near, and the released nets that cross a
+       gate where no such site exists are routed again (six in release
+       1.2).
+     - Sign-off routing and LVS checks, runs W3 to W5
+   * - RV-14
      - The macro inputs' hold was given only at FF. The gate adds 3.8 ps
        at SS and 1.5 ps at TT.
      - Low
      - Hold at SS and TT is part of the sign-off's timing, which the
        record gives before and after.
      - Sign-off timing at SS, TT and FF
-   * - RV-14
+   * - RV-15
      - Paths at other sinks of a rerouted leaf move without touching an
        added cell, so a repair limited to paths through the gates could
        not mend them.
      - Low
      - The sinks of the leaves routed again count as touched.
      - Sign-off hold and setup at every corner
-   * - RV-15
+   * - RV-16
      - If the power run took its activity from the RTL mapped by name, the
        gated nets would run at the full clock rate and no saving would
        appear.
@@ -534,7 +545,7 @@ found in the first ECO run (run W1).
      - The sign-off's workload runs on the final netlist, clock pins
        included, so each gated pin toggles at its macro's duty.
      - Sign-off power, and the macro pins' toggle rates in the record
-   * - RV-16
+   * - RV-17
      - The gate's cell in the ECO netlist (ICGx8DC, LVT) differs in drive
        and flavour from synthesis's (ICGx1, RVT), which a checker that
        pairs cells by name could reject.
@@ -542,7 +553,7 @@ found in the first ECO run (run W1).
      - Both are the kit's latch-based gate with the same function, and
        the sign-off's equivalence compares functions.
      - Equivalence of the ECO netlist with the patched RTL resynthesized
-   * - RV-17
+   * - RV-18
      - The plan left its count of used reads open and its power table
        0.13 mW short of its total.
      - Note

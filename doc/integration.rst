@@ -107,7 +107,7 @@ Core L                          198.72 um square less the notch,
 
 The 14 macros are placed as listed below, by the lower-left corner of each
 macro (run P8). The kit has no layout
-for either SRAM, so their cells are empty in the slice's GDS (section 10).
+for either SRAM, so their cells are empty in the slice's GDS (section 11).
 
 ================================= ================== ====== ======== ========
 Instance                          Master             Orient x (um)   y (um)
@@ -661,7 +661,38 @@ it reads the REPORT registers. A read sequence takes STATUS, REPORT_BATCH,
 the other REPORT registers and FRAMING, then REPORT_BATCH again, and keeps
 the set when REPORT_VALID was high and both REPORT_BATCH values agree.
 
-10. Known Limits
+10. Release 1.2
+===============
+
+Release 1.2 gates the clocks of the eight gather banks and the two index
+buffer halves by each macro's enable, by an ECO on release 1.1's routed
+block (Sort Slice Release 1.2 Change Plan). It was signed off in runs W4 and W5
+(commit 546745f), and its hand-off views are written from its own database
+(``make power-handoff``, build/power/sort_slice/handoff). Ports, pins,
+outline, clocks, resets, port budgets, the register map and every
+behaviour that software sees are those of release 1.1. The power per copy
+at the workload of section 7.1 is listed below for each release.
+
+======== ========== ============== =================== ==============
+Release  Total      Macros         Clock network       Run
+======== ========== ============== =================== ==============
+1.0      68.90 mW   53.4 mW        4.3 mW              R9
+1.1      68.89 mW   53.4 mW        4.3 mW              E4
+1.2      58.47 mW   43.0 mW        4.2 mW              W4
+======== ========== ============== =================== ==============
+
+For integration the changes are these. The ten macros' clock pins no
+longer see every ``clk`` edge, only the edges at which the macro is
+enabled, and in scan shift every edge, since ``scan_en`` opens the gates.
+A top-level simulation or power analysis must therefore take the slice's
+netlist and activity as they are, not assume a free-running macro clock.
+The hold slack at FF at the inputs reads 0.6 ps less than in release 1.1
+(+3.2 ps, again on ``load_data[138]``), because the port budgets count
+from another reference register once the gated macro pins arrive later
+(run W4's record, section 6). The ``clk`` skew is 94.5 ps at SS and 67.8
+ps at FF.
+
+11. Known Limits
 ================
 
 The items below are open or rest on estimates.
@@ -697,18 +728,25 @@ Test patterns                    None generated and no fault coverage given.
 Chain order                      Set again by each layout. The chain report
                                  and order file of each build are not
                                  among the hand-off views
-Sign-off                         Release 1.0 (run R9, pass B) and release
-                                 1.1 (run E4): SIGNOFF PASS. The project's
+Sign-off                         Release 1.0 (run R9, pass B), release
+                                 1.1 (run E4) and release 1.2 (runs W4
+                                 and W5): SIGNOFF PASS. The project's
                                  global-route slack check fails on 6 of
                                  500 endpoints of release 1.0
                                  (signoff/pending); the flow's estimate,
                                  not the block, is off there
 Clock skew                       96.1 ps at SS and 69.3 ps at FF against
                                  100 and 70 ps (69.4 ps at FF in release
-                                 1.1): little room at FF
+                                 1.1, 67.8 ps in release 1.2): little room
+                                 at FF
 Hold margin                      +4.9 ps at FF inside the block (+3.8 ps
-                                 in release 1.1); flat timing at a top may
-                                 read a few picoseconds less
+                                 in release 1.1, +3.2 ps in release 1.2);
+                                 flat timing at a top may read a few
+                                 picoseconds less
+Run buffer clock                 The run buffer's four macros are not
+                                 gated in release 1.2 and draw their clock
+                                 pins' power in every cycle (6.2 mW that
+                                 gating would save)
 ================================ ==============================================
 
 After run R6 the open items were hold after routing (-44.7 ps at FF),

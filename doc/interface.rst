@@ -12,9 +12,10 @@ it by key prefix, resolves equal prefixes by a key suffix fetched from the
 column buffer, and returns up to four payload columns in the sorted order.
 This document gives what is seen at the ports and registers, fully enough to
 verify the slice from outside. Sizes and timing are in the Sort Slice
-Specification. It describes release 1.1, the ECO of the report crossing
-(signed off in run E4), and section 8 lists where release 1.0 behaves
-otherwise.
+Specification. It describes releases 1.1 and 1.2. Release 1.1 is the ECO
+of the report crossing (signed off in run E4), and section 8 lists where
+release 1.0 behaves otherwise. Release 1.2 gates macro clocks inside the
+slice and changes nothing that this document describes.
 
 1. Ports
 ========

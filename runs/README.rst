@@ -102,6 +102,11 @@ E3    Release 1.1 ECO, sign-off     sign-off  15.8       0.0       3.8 FF    -  
 V1    Corner rule, held wire forms  trial     -          -         -         -                  -     -          ceba210
 E4    Held wires as obstructions    sign-off  15.8       0.0       3.8 FF    -                  0     17,618     ceba210
 V2    Port reference at FF          trial     -          -         -         -                  -     -          532d483
+W1    Release 1.2 ECO, 14 gates     sign-off  15.8       0.0       -11.0 FF  -                  66    17,624     work tree
+W2    10 gates in their modules     extracted 15.8       0.0       2.2 FF    -                  0     17,622     d7911c9
+W3    Gates on clear M2 sites       sign-off  15.8       0.0       3.2 FF    -                  0     17,622     work tree
+W4    Release 1.2, clean checkout   sign-off  15.8       0.0       3.2 FF    -                  0     17,622     d7af1dc
+W5    Three releases, release bars  sign-off  15.8       0.0       3.2 FF    -                  0     17,622     546745f
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 \* Runs C5 and R8 were made from commits on a build machine that stopped
@@ -125,7 +130,12 @@ two sign-off timing runs at FF; its figures are the clock arrivals of
 eco_e4.rst, section 7. The detailed rows of runs
 R10 to R12 give the violations left after the last iteration before each
 was stopped (the second for run R10, the first for run R11, the fifth for
-run R12). The trials' commit is the one whose scripts ran them.
+run R12). The trials' commit is the one whose scripts ran them. Run W2's
+row is its ECO stage's own extraction under the flow's constraints, since
+its sign-off was stopped; run W1's DRC figure is the sign-off's routing
+markers (56 shorts, 9 end-of-line and 1 corner spacing marker on M2). Runs
+W1 and W3 ran from a work tree whose release 1.2 scripts were committed
+afterwards (W3's unchanged, as d7af1dc).
 
 2. Records
 ==========
@@ -169,3 +179,6 @@ run R12). The trials' commit is the one whose scripts ran them.
   built again: eco_e3.rst; the ECO region: eco_region.png
 - Trial V1 (which held wires the router's check sees), run E4, release 1.1 signed off, and
   trial V2 (the port budgets' reference register at FF): eco_e4.rst; the trial's scripts: trials/README.rst; the ECO region: eco_region.png
+- Runs W1 to W5, release 1.2's macro clock gating, and trial scripts macro_clock_arrival.tcl,
+  leaf_swap.tcl, gate_m2_conflicts.tcl and macro_duty.py: power_w4.rst; the gates:
+  power_region.png

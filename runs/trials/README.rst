@@ -134,3 +134,42 @@ budgets, and prints the ``clk`` registers' count and mean mid arrival, the
 register that ``at_mean_arrival`` chooses, and the early, late and mid
 arrivals of the registers named in ``TRIAL_PINS``; the steps are in the
 record. It stops when a named register has no rising ``clk`` arrival.
+
+Release 1.2 Trials
+==================
+
+These scripts made the figures of runs W1 to W4 (power_w4.rst) and of the
+Sort Slice Release 1.2 Change Plan. Neither the flow, the checks nor the
+tests use them.
+
+``macro_duty.py`` builds release 1.1's patched RTL and bench
+(eco/design.json, which ``make eco-source`` prepares) in a folder of its
+own with a monitor of the 14 macros, runs ``+test=workload`` and prints
+each macro's edges, enabled edges, writes, reads and unused reads::
+
+    python3 runs/trials/macro_duty.py $T/duty
+
+``macro_clock_arrival.tcl`` prints each macro clock pin's early and late
+arrival, and those of every buffer input above it up to the ``clk`` port,
+at one corner, on the routed block and the extraction that the clock
+check wrote::
+
+    env CORNER=fast CHECK_DB=$B/final.odb CHECK_SPEF=$B/checks/rcx/extracted.spef \
+        FLOW_BUILD=$T PLATFORM_DIR=$B/platform/asap7 \
+        openroad -no_init -exit runs/trials/macro_clock_arrival.tcl
+
+``leaf_swap.tcl`` gives the ``clk`` window and the worst slacks of both
+modes at one corner before and after a cell takes another flavour
+(``SWAP_INSTANCE``, ``SWAP_MASTER``), with the same environment. It was
+read on run W1 only, whose gates' nets the extraction had left without
+parasitics (power_w4.rst, section 2), so its figures were not used.
+
+``gate_m2_conflicts.tcl`` lists, for each clock gate of an ECO database,
+the released nets whose M2 shapes come near the gate's own (run W2)::
+
+    env CHECK_DB=$B/5_eco.odb FLOW_BUILD=$T PLATFORM_DIR=$B/platform/asap7 \
+        openroad -no_init -exit runs/trials/gate_m2_conflicts.tcl
+
+``reference_register.tcl`` above gave the port budgets' reference
+register of run W3 at FF, with ``sort_slice_power`` in place of
+``sort_slice_eco``.

@@ -1,5 +1,11 @@
 # Sort slice
 
+| Release | Commit | Change | Run | Verdict | Open items |
+|---|---|---|---|---|---|
+| 1.0 | 49067a5 | The block, RTL to GDS | R9 (pass B), again in E4, W4 and W5 | SIGNOFF PASS (27 checks), and under the release bars (28) | Global-route slack check, 6 of 500 endpoints beyond 40 ps (signoff/pending) |
+| 1.1 | ceba210 | Report and status registers follow the core, ECO on release 1.0 | E4, again in W4 and W5 | SIGNOFF PASS (28), and under the release bars (29) | None of its own |
+| 1.2 | 546745f | Gather bank and index buffer macro clocks gated by their enables, ECO on release 1.1 | W4, W5 | SIGNOFF PASS (28 checks), and under the release bars (29) | The run buffer's four macros stay ungated |
+
 The sort slice is the key-prefix merge sort and payload gather block of a
 columnar analytics accelerator, built in ASAP7 at 800 MHz. It takes batches
 of up to 512 key records as sorted runs, merges them in a tree of
@@ -17,7 +23,10 @@ routing with the extraction, finds 6 of 500 endpoints more than 40 ps
 apart. See Release below. Release 1.1, an ECO on release 1.0's routed
 block that makes the report and status registers follow the core, is
 commit ceba210; run E4 signed it off, SIGNOFF PASS and SIGNOFF PASS under
-the release bars (see Release 1.1 below).
+the release bars (see Release 1.1 below). Release 1.2, an ECO on release
+1.1 that gates the gather banks' and the index buffer's macro clocks, is
+commit 546745f; runs W4 and W5 signed it off at 58.47 mW against a goal
+of 60.0 mW (see Release 1.2 below).
 
 ![Sort slice, routed](runs/final.png)
 
@@ -86,9 +95,12 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run signoff/sort_slice.toml --only lock,design,bench,coverage,mutants`.
-CI (`.ci/run`) then runs the four-state X check (`make xcheck xcheck-fails`),
-the batch-number wrap run (`make wrap-test wrap-test-fails`)
-and the flow through global placement and the scan stitch, with the
+CI (`.ci/run`) runs it beside the bench, coverage and mutants of releases
+1.1 and 1.2 on their patched copies (`make eco-test power-test`), then the
+four-state X check of each release (`make xcheck xcheck-fails`,
+`eco-xcheck eco-xcheck-fails`, `power-xcheck power-xcheck-fails`), the
+batch-number wrap run (`make wrap-test wrap-test-fails`, `eco-wrap-test`,
+`power-wrap-test`) and the flow through global placement and the scan stitch, with the
 placement checks, the early sign-off of the placed database and the
 floorplan and scan check with its planted failures (`make ci-flow`).
 
@@ -290,6 +302,56 @@ The slack check stays with release 1.0, since the ECO does not route the
 block again; its row in signoff/pending is release 1.0's.
 
 ![ECO region, new cells framed](runs/eco_region.png)
+
+## Release 1.2
+
+Release 1.2 is commit 546745f (its ECO scripts are those of d7af1dc). It gates the clock of each gather bank and
+index buffer macro by the macro's own enable, through the project's clock
+gate wrapper, to recover power (Sort Slice Release 1.2 Change Plan;
+specification, section 3.1; integration notes, section 10). Nothing that a
+port or software sees changes. It is an ECO on release 1.1's routed
+database: ten clock gates take the places of the ten macros' clock
+buffers in the tree, on free sites that no released M2 wire comes near,
+and 40 nets are routed again. The run buffer's four macros keep their
+clocks, because their leaf, routed again for the gates, reached them 19
+ps later at FF and broke hold and the clock window (run W1). The patch is
+eco/power.patch, applied on top of release 1.1's, and `make power-source`,
+`power-synth`, `power-layout`, `power-final`, `power-test`,
+`power-handoff`, `power-picture` and `signoff-1.2` build and check it
+(eco/power.mk). `make signoff` builds the three releases and signs them
+off side by side, five sign-off jobs each. Release 1.2's hand-off views
+are those of `make power-handoff` (build/power/sort_slice/handoff).
+
+Run W4 (runs/power_w4.rst) is `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from a clean checkout of d7af1dc over run E4's build, with the release 1.2
+ECO run again from its committed scripts. It gave all three releases
+SIGNOFF PASS (27, 28 and 28 checks), and release 1.2's shift simulation
+stopped for want of a model of the new gate cell, which commit 546745f
+adds. Run W5 is `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a
+clean checkout of 546745f over the same build: releases 1.0, 1.1 and 1.2
+gave SIGNOFF PASS under the release bars (28, 29 and 29 checks), and every
+own check of the three passed but release 1.0's listed slack check.
+
+| Target | Limit | Release 1.2 (runs W4, W5) | Release 1.1 (run E4) |
+|---|---|---|---|
+| Power at TT, func, workload run | <= 60.0 mW (goal) | 58.47 mW (43.00 mW of it SRAM estimates) | 68.89 mW |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +15.8 ps at SS, +234.9 at TT, +302.7 at FF (func); shift +2.31 ns at SS | +15.8, +235.7, +303.1 ps; +2.33 ns |
+| Hold at SS, TT and FF | >= 0 | +11.3 ps at SS, +11.1 at TT, +3.2 at FF, both modes | +10.9, +11.1, +3.8 ps |
+| Coverage | 90% of lines and branches | 947 of 947 lines, 386 of 386 branches (patched bench) | same |
+| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | same |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles | 816 cycles |
+| Control outputs after reset | never unknown | X check passes on the patched RTL, and fails as planted | passes |
+| Batch number wrap | 65,535 to 0 | 65,545 batches, 0 errors on the patched bench | same |
+| ECO goals | change plan, section 6 | 10 cells added (<= 20), 10 removed (<= 14), 0 resized (<= 6), 0 moved, 40 nets rerouted (<= 60) | - |
+| Frozen layout | ports, pins, pin order, outline, placement | 0 changes (10 removed buffers listed) | - |
+| SLVT share | <= 28% of instances | 0.0% of 57,757 instances | 0.0% |
+| Static IR drop per rail | <= 3% | 1.00% on VDD, 1.06% on VSS | 1.31% on VDD |
+| Clock insertion and skew | specification, section 8 | clk 286.2 to 380.7 ps at SS (skew 94.5, limit 100), 178.5 to 246.3 ps at FF (67.8, limit 70); pclk skew 11.4 and 7.8 ps | clk skew 96.1 ps at SS, 69.4 at FF |
+| Scan shift | 8 chains | the shift simulation passes through all eight chains of the release 1.2 netlist and fails on a cut chain and on swapped flip-flops | 8 chains |
+| DRC, LVS, routing, gate-level simulation, equivalence | pass | pass (routing 0 markers, 0 shorts) | pass |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF PASS (28 checks, W4), and under the release bars (29, W5) | SIGNOFF PASS (28), and under the release bars (29) |
+
+![Release 1.2, gates framed](runs/power_region.png)
 
 ## Release
 
