@@ -310,8 +310,10 @@ Pin         Domain  Minimum low time                 Seen inside
 =========== ======= ================================ =====================================
 ``rst_n``   clk     8 ``clk`` and 4 ``pclk`` cycles, Stream handshakes low from the third
                     both clocks running              rising ``clk`` edge after the fall
-``presetn`` pclk    8 ``clk`` and 4 ``pclk`` cycles, Core sees it from the sixth rising
-                    both clocks running              ``clk`` edge after the fall
+``presetn`` pclk    8 ``clk`` and 4 ``pclk`` cycles, Core sees it from the fifth or sixth
+                    both clocks running              rising edge of ``clk`` after
+                                                     ``presetn`` falls, depending on the
+                                                     phase of the fall
 =========== ======= ================================ =====================================
 
 The minimum width is set by the configuration crossing. A pulse of 40 ns

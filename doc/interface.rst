@@ -79,8 +79,9 @@ at which valid and ready are both high. A source that raises valid keeps it
 high, with its data unchanged, until the transfer. Ready may rise and fall at
 any time. The slice never makes a valid depend on a ready in the same cycle.
 
-``suffix_rsp_ready`` is high in every cycle in which the core is out of
-reset, so the column buffer never waits on the slice.
+Once the core has been out of reset for one cycle, ``suffix_rsp_ready`` is
+high in every cycle until the next core reset, so the column buffer never
+waits on the slice.
 
 2. Batches
 ==========
@@ -177,10 +178,10 @@ each request once from the batch named, with the 64-bit suffix on
 ``suffix_rsp_batch``. Responses may come in any order and with any delay,
 from the cycle after the request's transfer onwards.
 
-The group is then ordered by suffix, and equal suffixes by row, both as
-unsigned numbers. The slice resolves one group at a time. It issues no
-request for the next group until every member of the current group has been
-answered, and it waits for the answers without a time limit.
+The group is then ordered by suffix, and equal suffixes by the 16-bit row,
+both as unsigned numbers. The slice resolves one group at a time. It issues
+no request for the next group until every member of the current group has
+been answered, and it waits for the answers without a time limit.
 
 A response is matched to a request of the current group with the same row
 and batch that has not been answered. A response that matches none, such as
@@ -228,9 +229,9 @@ is the longest interval in ``clk`` cycles between the last beats of
 consecutive batches, taken over at least six steady-state batches.
 
 When a batch's sorted indices are complete and the output is idle and
-ready, the first beat of a column is valid at most 12 cycles after the
-column's last payload beat is accepted. Eight of these cycles are the path
-from the index read to the output register.
+ready, ``gather_valid`` rises at the latest on the 12th rising ``clk`` edge
+after the edge that accepts the column's last payload beat. Eight of these
+cycles are the path from the index read to the output register.
 
 3. Errors and Status
 ====================
@@ -246,13 +247,15 @@ BATCH           16     Number of the batch
 LONG_GROUPS     8      Groups of more than eight records in the batch
 ROW_ERRORS      10     Records whose row is at or above N
 UNMATCHED       10     Responses dropped since the previous report or the
-                       core reset, whichever is later
+                       core reset, whichever is later; saturates at 1,023
 =============== ====== =====================================================
 
 A record whose row is at or above N is written with the low nine bits of its
 row, and the value gathered for it is not specified. Reports can be made
 faster than the APB side takes them, for batches of a few rows, and then
-only the latest is kept. BATCH shows which one was read.
+only the latest is kept. The REPORT registers show a report, or a later one,
+within 8 ``pclk`` cycles after it is made, and so within 8 ``pclk`` cycles
+after the batch's first gathered beat. BATCH shows which one was read.
 
 The framing error count (FRAMING_ERRORS) counts the framing errors since the
 core reset and saturates at 255. It is not part of a report. It is sent to
@@ -299,25 +302,26 @@ core leaves reset, the APB side sends the whole configuration again, and
 ``run_ready`` and ``load_ready`` stay low until the core holds it. Batch
 numbers start again from 0.
 
-REPORT_VALID falls within 4 ``pclk`` cycles after ``rst_n`` falls and stays
-low until a report is made after the core reset. FRAMING keeps its value
-through the core reset and shows the cleared count, 0, within 5 ``pclk``
-cycles after ``rst_n`` rises. While REPORT_VALID is low, REPORT_BATCH,
-REPORT_TIES and REPORT_ERRORS are not specified: after a core reset they
-can hold the report from before it.
+A status transfer in flight when ``rst_n`` falls can still arrive within 3
+``pclk`` cycles after the fall. REPORT_VALID falls within 4 ``pclk`` cycles
+after ``rst_n`` falls and stays low until a report is made after the core
+reset. FRAMING keeps its value through the core reset and shows the cleared
+count, 0, within 5 ``pclk`` cycles after ``rst_n`` rises. While
+REPORT_VALID is low, REPORT_BATCH, REPORT_TIES and REPORT_ERRORS are not
+specified: after a core reset they can hold the report from before it.
 
 4.3 APB reset alone
 -------------------
 
 A low ``presetn`` returns the registers to their reset values and sends
 that configuration to the core. The core keeps running, and batches in
-flight keep their configuration. The core sees the APB reset from the sixth
-rising edge of ``clk`` after ``presetn`` falls, and a batch whose first record
-was accepted before that edge finishes normally. The core then holds
-``run_ready`` low at the next batch's first record until a configuration
-from a CONFIG write made after the APB reset has arrived, because the
-neighbours' batch size is not known to the slice until software restores
-it. Software writes CONFIG after an APB reset, even with the reset values,
+flight keep their configuration. The core sees the APB reset from the fifth
+or sixth rising edge of ``clk`` after ``presetn`` falls, depending on the
+phase of the fall, and a batch whose first record was accepted before that
+edge finishes normally. The core then holds ``run_ready`` low at the next
+batch's first record until a configuration from a CONFIG write made after
+the APB reset has arrived, because the neighbours' batch size is not known
+to the slice until software restores it. Software writes CONFIG after an APB reset, even with the reset values,
 and the next batch starts once ``CONFIG_BUSY`` has fallen.
 
 The APB reset clears REPORT_VALID, the REPORT registers and FRAMING. After
@@ -348,8 +352,9 @@ A transfer completes in its access phase with ``pready`` high, without wait
 states outside reset. ``pslverr`` is set on a write to any address other than
 CONFIG, on a CONFIG write with a value out of range, and on a read of an
 address not in the map. A transfer with ``pslverr`` changes nothing, and a
-read with ``pslverr`` returns zero. Reserved bits read as zero. ``pslverr`` is
-low in every cycle that follows a cycle with ``psel`` low.
+read with ``pslverr`` returns zero. Reserved bits read as zero and are
+ignored on a write. ``pslverr`` is low in every cycle that follows a cycle
+with ``psel`` low.
 
 5.2 Map
 -------
@@ -374,6 +379,9 @@ outside these ranges sets ``pslverr`` and leaves the register unchanged.
 ``CONFIG_BUSY`` is high from a CONFIG write, the end of an APB reset or the
 start of a core reset until the core holds the register's current value. A
 write while it is high is accepted, and the latest value is sent.
+``CONFIG_BUSY`` reads high within 4 ``pclk`` cycles after ``rst_n`` falls,
+and falls within 8 ``pclk`` cycles after the last CONFIG write, the rise of
+``pready`` after an APB reset or the rise of ``rst_n``, whichever is latest.
 
 ``REPORT_VALID`` is high once a report made since the core reset has
 arrived, and the REPORT registers then hold the latest one that has
@@ -412,6 +420,10 @@ batch in one cycle                 rule that the first run record comes
                                    first.
 Report arriving during a REPORT    The registers change together, and the
 read sequence                      read sequence can straddle it.
+Core reset during a REPORT read    The set can mix the reports from before
+sequence                           and after the reset when both carry the
+                                   same batch number. Software discards a
+                                   set read across a core reset.
 Framing error after a batch's      FRAMING shows it within 8 ``pclk``
 report, with no batch following    cycles. The REPORT registers keep the
                                    report.
