@@ -39,10 +39,12 @@ unset_case_analysis [get_ports test_mode]
 # the shift period in place of the one-period bound of its first stage.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 
-# The same holds for presetn. Both pins keep their hold check here,
-# which the functional constraints leave out in the functional mode
-# alone: in the shift mode the bypass makes them data paths into every
-# reset register.
+# The same holds for presetn, whose bypass in the core's copy reaches
+# the clk registers that the core's view of the APB reset resets.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
+# Both pins keep their hold check here, which the functional constraints
+# leave out in the functional mode alone: in the shift mode the bypass
+# makes them data paths into every reset register.
 
 # test_mode is held in every mode and never switches while a clock
 # runs, so no path from it needs a setup check. Its hold paths stay.

@@ -138,6 +138,11 @@ if {![info exists ::flow_bypass_hold]} {
 # presetn is asynchronous at the pin and reaches only the first stage
 # of its reset synchronizer, so it keeps a one-period bound and no hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# The core's copy of presetn is a crossing into clk. A port bound
+# outranks the clock-to-clock bound below, so it gets its own: the
+# input budget plus one core period, which keeps the core's view of an
+# APB reset within the clk edge count that the interface states.
+set_max_delay 6250 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 # presetn hold: an asynchronous edge has no hold relation to pclk. The
 # flow's repair constraints set ::flow_bypass_hold to keep the check:
 # with test_mode free there, presetn also reaches the reset registers
