@@ -90,21 +90,22 @@ early: $(BUILD)/$(DESIGN)/3_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-# Release 1.0 to GDS, the release 1.1 ECO on its database and the
-# release 1.2 ECO on release 1.1's, then the three sign-offs side by
-# side, five jobs each. All run to the end, and the target fails if any
-# failed.
+# Release 1.0 to GDS, the release 1.1 ECO on its database, the release
+# 1.2 ECO on release 1.1's and the release 1.3 ECO on release 1.2's,
+# then the four sign-offs side by side, four jobs each. All run to the
+# end, and the target fails if any failed.
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	@$(MAKE) --no-print-directory final || exit 1
-	@$(MAKE) --no-print-directory eco-final power-final || exit 1
+	@$(MAKE) --no-print-directory eco-final power-final reset-final || exit 1
 	@mkdir -p $(BUILD)/signoff; status=0; pids=(); \
-	for release in 1.0 1.1 1.2; do \
-		$(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=5 > $(BUILD)/signoff/signoff-$$release.log 2>&1 & pids+=($$!); \
+	for release in 1.0 1.1 1.2 1.3; do \
+		$(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=4 > $(BUILD)/signoff/signoff-$$release.log 2>&1 & pids+=($$!); \
 	done; \
 	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
-	cat $(BUILD)/signoff/signoff-1.0.log $(BUILD)/signoff/signoff-1.1.log $(BUILD)/signoff/signoff-1.2.log; \
+	cat $(BUILD)/signoff/signoff-1.0.log $(BUILD)/signoff/signoff-1.1.log $(BUILD)/signoff/signoff-1.2.log \
+		$(BUILD)/signoff/signoff-1.3.log; \
 	exit $$status
 
 # The flow to GDS, the whole sign-off run, then the project's own checks
@@ -148,6 +149,7 @@ slvt-fails:
 -include scripts/checks.mk
 -include eco/eco.mk
 -include eco/power.mk
+-include eco/reset.mk
 
 # ------------------------------------------------------------------
 # Pictures for the run records

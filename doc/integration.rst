@@ -308,7 +308,7 @@ of the domain's clock after the pin rises (Sort Slice Interface, section
 =========== ======= ================================ =====================================
 Pin         Domain  Minimum low time                 Seen inside
 =========== ======= ================================ =====================================
-``rst_n``   clk     8 ``clk`` and 4 ``pclk`` cycles, Stream handshakes low from the third
+``rst_n``   clk     8 ``clk`` and 4 ``pclk`` cycles, Stream handshakes low from the second
                     both clocks running              rising ``clk`` edge after the fall
 ``presetn`` pclk    8 ``clk`` and 4 ``pclk`` cycles, Core sees it from the fifth or sixth
                     both clocks running              rising edge of ``clk`` after
@@ -319,15 +319,28 @@ Pin         Domain  Minimum low time                 Seen inside
 The minimum width is set by the configuration crossing. A pulse of 40 ns
 (four ``pclk`` cycles) leaves 8.75 ns of margin and covers the eight
 ``clk`` cycles (Sort Slice Specification, section 4.2). A transfer
-completed on the first three ``clk`` edges after ``rst_n`` falls is
-discarded (Sort Slice Interface, section 4.2). ``pready`` is low during an
+completed on the first two ``clk`` edges after ``rst_n`` falls is
+discarded, and none completes from the third edge until the core leaves
+reset (Sort Slice Interface, section 4.2). ``pready`` is low during an
 APB reset and for the two ``pclk`` cycles after ``presetn`` rises, and it
 comes from the second stage of the APB reset synchronizer in every mode.
 
-In the functional mode each pin reaches only the first stage of its
-synchronizer. It is timed with half a period of input delay and bounded to
-one period of its clock (1.25 ns for ``rst_n``, 10 ns for ``presetn``),
-without a hold check.
+In the functional mode each pin reaches only the first stages of its
+synchronizers. It is timed with half a period of its own clock as input
+delay and without a hold check, and each path is bounded as below, counted
+from the clock edge that launches the input.
+
+================================================ ========
+Path                                             Bound
+================================================ ========
+``rst_n`` to both synchronizers                  1.25 ns
+``presetn`` to the ``pclk`` synchronizer         10 ns
+``presetn`` to the core's copy, in ``clk``       6.25 ns
+================================================ ========
+
+The bound into the core's copy is the input delay of ``presetn`` plus one
+``clk`` period, which keeps the core's view of an APB reset at the ``clk``
+edge that the Sort Slice Interface, section 4.3, gives.
 
 When ``test_mode`` is high, each pin drives the reset of its domain's
 registers directly, past the synchronizer, so that the tester controls

@@ -12,10 +12,11 @@ it by key prefix, resolves equal prefixes by a key suffix fetched from the
 column buffer, and returns up to four payload columns in the sorted order.
 This document gives what is seen at the ports and registers, fully enough to
 verify the slice from outside. Sizes and timing are in the Sort Slice
-Specification. It describes releases 1.1 and 1.2. Release 1.1 is the ECO
-of the report crossing (signed off in run E4), and section 8 lists where
-release 1.0 behaves otherwise. Release 1.2 gates macro clocks inside the
-slice and changes nothing that this document describes.
+Specification. It describes releases 1.1 to 1.3. Release 1.1 is the ECO
+of the report crossing (signed off in run E4). Release 1.2 gates macro
+clocks inside the slice and changes nothing that this document describes.
+Release 1.3 holds the stream handshakes low on the edge at which the core
+reset acts. Section 8 lists where earlier releases behave otherwise.
 
 1. Ports
 ========
@@ -288,13 +289,14 @@ handshake can lose or repeat a transfer.
 4.2 Core reset alone
 --------------------
 
-A low ``rst_n`` discards every batch in flight. From the third rising edge
-of ``clk`` after ``rst_n`` falls until the core leaves reset, ``run_ready``, ``load_ready``,
-``suffix_req_valid``, ``suffix_rsp_ready`` and ``gather_valid`` are low, so no
-port accepts or offers a transfer. A transfer completed on the first three
-edges after ``rst_n`` falls is discarded. The ingest, payload source, column buffer
-and egress neighbors must be reset by the same ``rst_n``, so that no transfer
-spans a core reset.
+A low ``rst_n`` discards every batch in flight. The core reset acts from
+the second rising edge of ``clk`` after ``rst_n`` falls. From that edge
+until the core leaves reset, ``run_ready``, ``load_ready``,
+``suffix_req_valid``, ``suffix_rsp_ready`` and ``gather_valid`` are low, so
+no port accepts or offers a transfer from the third edge on. A transfer
+completed on the first two edges after ``rst_n`` falls is discarded. The
+ingest, payload source, column buffer and egress neighbors must be reset by
+the same ``rst_n``, so that no transfer spans a core reset.
 
 The APB side keeps running. CONFIG keeps its value, CONFIG writes are
 accepted, and ``CONFIG_BUSY`` stays high during the core reset. After the
@@ -456,8 +458,8 @@ and the delivered netlist shifts ``scan_in[k]`` to ``scan_out[k]`` through chain
 k while ``scan_en`` is high. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
 ``pclk``. Flip-flops in a chain invert between stages.
 
-8. Changes from Release 1.0
-===========================
+8. Changes from Earlier Releases
+================================
 
 Release 1.1 changes only how reports and the framing count reach the APB
 side. In release 1.0 the behaviour differs as listed below.
@@ -477,5 +479,10 @@ sent, FRAMING               reset.
 UNMATCHED restarts at the   The interface does not state what a core reset
 core reset                  does to UNMATCHED. The count restarts there too.
 =========================== =================================================
+
+Release 1.3 changes only the stream handshakes during a core reset. In
+releases 1.0 to 1.2 each of them falls one edge later, on the third rising
+edge of ``clk`` after ``rst_n`` falls, so a transfer offered then still
+completes on that edge and is discarded.
 
 No port, address, field or reset value differs between the releases.

@@ -24,12 +24,13 @@ read path) sits inside one unit, and it would add abstracts, flat timing and
 a split drop budget. What is seen at the ports and registers is given in the
 Sort Slice Interface, which this document does not repeat.
 
-This document describes release 1.2. Release 1.1 changed the report
-crossing (section 4.1) by an ECO on release 1.0's routed block, and
-release 1.2 gates the clocks of the gather banks and the index buffer
-(section 3.1) by an ECO on release 1.1's. Release 1.0's RTL and flow are
-kept, and the changes are described in the Sort Slice Release 1.1 and
-Release 1.2 Change Plans.
+This document describes release 1.3. Release 1.1 changed the report
+crossing (section 4.1) by an ECO on release 1.0's routed block, release
+1.2 gates the clocks of the gather banks and the index buffer (section 3.1)
+by an ECO on release 1.1's, and release 1.3 gates the stream handshakes by
+the core reset (section 4.2) by an ECO on release 1.2's. Release 1.0's RTL
+and flow are kept, and the changes are described in the Sort Slice Release
+1.1, 1.2 and 1.3 Change Plans.
 
 2. Units
 ========
@@ -301,7 +302,10 @@ with the framing count of its time, and was sent once.
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 active low and asynchronous at the pin, and each is synchronized by
 ``reset_sync`` into a synchronous reset, because no ASAP7 scan flip-flop has an
-asynchronous reset. Only control state is reset.
+asynchronous reset. Only control state is reset. Each stream handshake
+that the slice drives is also ANDed with the inverted core reset, so that
+it is low on the edge at which the reset acts and no transfer completes
+there.
 
 A reset of one domain leaves the other running. Each domain's reset is also
 synchronized into the other domain, and both halves of each handshake are
