@@ -560,3 +560,56 @@ RV-13 were found in the first ECO run (run W1).
      - The count is in the plan (no unused read), and the table has the
        macros' pin switching.
      - runs/trials/macro_duty.py
+
+6. Findings of Release 1.3
+==========================
+
+Release 1.3 repairs two faults found in the signed-off block, listed below
+with their fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RV-19
+     - The five stream handshakes are registers that the core's
+       synchronous reset clears, so each fell one edge after the reset
+       was asserted. A transfer offered then completed on the edge that
+       reset every core register, against the rule that no port accepts
+       a transfer while the logic behind it is in reset. No bench run had
+       a neighbour ready during a reset, because the bench cleared the
+       neighbours' pins while ``rst_n`` was low.
+     - High
+     - Each handshake is ANDed with the inverted core reset at the port
+       and at every use inside its unit (Sort Slice Release 1.3 Change
+       Plan, section 1).
+     - Testbench run ``reset_handshakes``, which fails on release 1.2's
+       RTL for each of the five handshakes (``make reset-runs-fail``);
+       equivalence and ``rtl`` on the ECO block
+   * - RV-20
+     - The 10 ns bound on every path from ``presetn`` outranked the
+       one-period bound between the clocks, so up to 5 ns of wire into
+       the core's copy of the APB reset, four core periods, passed
+       sign-off and moved the hold of a first record three edges later
+       than the interface states.
+     - Medium
+     - The functional constraints bound that path to 6,250 ps, the input
+       budget plus one core period. Every release is signed off again
+       with them.
+     - Sign-off's setup timing of the functional mode at SS, TT and FF
+   * - RV-21
+     - The run ``reset_handshakes`` makes each traffic state fall at one
+       ``clk`` phase only, sets the neighbours ready only from the third
+       edge, so a transfer on the second edge is not exercised, and
+       checks a handshake that its state does not target only when it
+       happens to be high.
+     - Note
+     - Listed as a weakness of the run. Adding the other phases would
+       take the failing count on release 1.2 past the bench's error
+       limit.
+     - None
