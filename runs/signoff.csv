@@ -3,10 +3,10 @@ sort_slice,bench_batch_cycles,816
 sort_slice,cell_area_um2,8307.35
 sort_slice,core_area_um2,39489.6
 sort_slice,die_area_um2,41225.2
-sort_slice,excepted_endpoints,690
-sort_slice,exceptions,15
+sort_slice,excepted_endpoints,691
+sort_slice,exceptions,16
 sort_slice,hold_slack_ns,0.004861
-sort_slice,max_delays_ns,11.25
+sort_slice,max_delays_ns,17.5
 sort_slice,period_ns,1.25
 sort_slice,power_mw,68.9018
 sort_slice,setup_slack_ns,0.015798
