@@ -66,6 +66,53 @@ proc nearest_reset {point} {
     return $best
 }
 
+# An OR2 draws no M2, but its pins are reached from M2. Released M2
+# wires over a pin shorted with the new net's access in a trial of this
+# ECO, so a site's conflicts also count the held M2 shapes that come
+# near its signal pins.
+set m1 [[[ord::get_db] getTech] findLayer M1]
+
+proc signal_pin_boxes {inst} {
+    global m1
+    lassign [$inst getLocation] origin_x origin_y
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m1} continue
+                set x0 [$box xMin]
+                set x1 [$box xMax]
+                set y0 [$box yMin]
+                set y1 [$box yMax]
+                if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+                if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+                lappend boxes [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc m2_conflicts {inst held} {
+    global m2 clear_across clear_along
+    set nets {}
+    foreach shape [concat [cell_boxes $inst $m2] [signal_pin_boxes $inst]] {
+        lassign $shape a0 b0 a1 b1
+        foreach box $held {
+            lassign $box x0 y0 x1 y1 net
+            if {$x1 <= $a0 - $clear_along || $x0 >= $a1 + $clear_along} continue
+            if {$y1 <= $b0 - $clear_across || $y0 >= $b1 + $clear_across} continue
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 set gates {}
 set crossed {}
 set window_half [dbu 12]
@@ -96,9 +143,11 @@ foreach handshake $handshakes {
         reconnect [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
 
-    # In the flip-flop's module, which SPEF readers walking the
-    # hierarchy need to find the gate's nets
-    [$flop getModule] addInst $gate
+    # In its unit's module, where SPEF readers walking the hierarchy
+    # look for it. The scan swap left the flip-flop at the top.
+    set unit [$block findModInst $scope]
+    if {$unit eq "NULL"} { flow_fail "no module instance $scope" }
+    [$unit getMaster] addInst $gate
 
     lassign $point x y
     set window [list [expr {$x - $window_half}] [expr {$y - $window_half}] [expr {$x + $window_half}] [expr {$y + $window_half}]]
