@@ -564,8 +564,9 @@ RV-13 were found in the first ECO run (run W1).
 6. Findings of Release 1.3
 ==========================
 
-Release 1.3 repairs two faults found in the signed-off block, listed below
-with their fix and cover.
+Release 1.3 repairs two faults found in the signed-off block. They are
+listed below with their fix and cover, with a weakness of the new run and
+a fault of the first repair, found in run X2.
 
 .. list-table::
    :header-rows: 1
@@ -613,3 +614,14 @@ with their fix and cover.
        take the failing count on release 1.2 past the bench's error
        limit.
      - None
+   * - RV-22
+     - A handshake gated by the units' synchronized core reset takes that
+       reset's test bypass too. In the shift mode ``rst_n`` then reaches
+       ``load_ready``, ``suffix_req_valid`` and ``gather_valid`` from pin
+       to pin, which missed the shift mode's port budgets by up to 0.60 ns
+       at SS in run X2.
+     - High
+     - The gates take the second stage of the core reset synchronizer,
+       which equals the inverted core reset in the functional mode and has
+       no bypass, as ``pready`` does on the APB side.
+     - Sign-off's setup timing of the shift mode, run X3

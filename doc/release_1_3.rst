@@ -33,9 +33,14 @@ Port                 Unit                 Register (netlist)
 ==================== ==================== =====================================
 
 In release 1.3 each port and every use of the register inside its unit see
-the register ANDed with the inverted core reset. The handshake is therefore
-low from the edge at which the reset is asserted, and no transfer completes
-at the port or inside the unit while the core is in reset. Registers keep
+the register ANDed with the second stage of the core reset synchronizer
+(``released``). In the functional mode that stage is the inverted core
+reset, so the handshake is low from the edge at which the reset is
+asserted, and no transfer completes at the port or inside the unit while
+the core is in reset. The synchronized reset that the units use carries
+the test bypass as well, which in the shift mode would make a path from
+``rst_n`` to the ports, so the register stage is used instead, as for
+``pready``. Registers keep
 their reset values and their timing out of reset, so nothing changes once
 the core has left reset.
 
@@ -44,16 +49,16 @@ the core has left reset.
 
 Every handshake register is an SDFHx1 scan flip-flop, which has only QN.
 The ECO adds one OR2x2 (LVT) beside each register, with inputs QN and the
-nearest buffered copy of the core reset. Every load of QN moves to the
-gate's output, except the next flip-flop of the scan chain, so the chains
-and the shift mode stay as in release 1.2. The gate lies on free sites
-within 12 um of its register. QN, the new net and the tapped reset copy are
-routed again, and no released cell moves or is removed.
+synchronizer stage's QN, which one BUFx4 beside the stage drives to the
+five gates. Every load of QN moves to the gate's output, except the next
+flip-flop of the scan chain, so the chains and the shift mode stay as in
+release 1.2. Each new cell lies on free sites within 12 um of its
+register, where no released M2 wire comes near its pins. The changed nets
+are routed again, and no released cell moves or is removed.
 
-The added paths are the core reset to the ports, whose output budgets leave
-at least 750 ps after the core's mean clock arrival, and the core reset
-into the handshakes' own logic, which the reset already reaches through the
-registers' reset terms. Each QN path gains the delay of one OR2.
+The added paths run from the synchronizer stage to the ports, whose output
+budgets leave at least 570 ps after the core's mean clock arrival, and
+into the handshakes' own logic. Each QN path gains the delay of one OR2.
 
 3. The presetn bound
 ====================

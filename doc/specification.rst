@@ -303,9 +303,10 @@ with the framing count of its time, and was sent once.
 active low and asynchronous at the pin, and each is synchronized by
 ``reset_sync`` into a synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous reset. Only control state is reset. Each stream handshake
-that the slice drives is also ANDed with the inverted core reset, so that
-it is low on the edge at which the reset acts and no transfer completes
-there.
+that the slice drives is also ANDed with the second stage of the core
+reset synchronizer, so that it is low on the edge at which the reset acts
+and no transfer completes there. The stage has no test bypass, so the
+handshakes, like ``pready``, have no path from a pin in test mode.
 
 A reset of one domain leaves the other running. Each domain's reset is also
 synchronized into the other domain, and both halves of each handshake are

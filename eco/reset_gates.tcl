@@ -42,34 +42,20 @@ set handshakes {
     u_gather/u_output/gather_valid
 }
 
-# The core reset and its buffered copies, all of the same polarity
-set reset_nets [copies [net core_reset]]
-set reset_pins {}
-foreach reset_net $reset_nets {
-    foreach iterm [$reset_net getITerms] {
-        lappend reset_pins [list $reset_net {*}[center [$iterm getInst]]]
-    }
-}
-
-proc nearest_reset {point} {
-    global reset_pins
-    set best ""
-    set best_distance -1
-    foreach entry $reset_pins {
-        lassign $entry reset_net x y
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $reset_net
-            set best_distance $distance
-        }
-    }
-    return $best
-}
+# The reset comes from QN of the core reset synchronizer's second stage,
+# which is the core reset in the functional mode. The buffered reset
+# tree would add the test bypass, and with it a path from rst_n to the
+# ports in the shift mode (run X2). One buffer beside the stage drives
+# the gates.
+set stage [cell {u_core_reset_sync/released$_DFF_P_}]
+set stage_output [pin_net $stage QN]
+set reset_net [make_net handshake_reset]
+set reset_buffer [make_cell handshake_reset_buffer BUFx4_ASAP7_75t_L [list A $stage_output Y $reset_net]]
 
 # An OR2 draws no M2, but its pins are reached from M2. Released M2
-# wires over a pin shorted with the new net's access in a trial of this
-# ECO, so a site's conflicts also count the held M2 shapes that come
-# near its signal pins.
+# wires over a pin shorted with the new net's access in run X1, so a
+# site's conflicts also count the held M2 shapes that come near its
+# signal pins.
 set m1 [[[ord::get_db] getTech] findLayer M1]
 
 proc signal_pin_boxes {inst} {
@@ -135,7 +121,6 @@ foreach handshake $handshakes {
     if {![llength $moved_loads]} { flow_fail "[$register getName] has no functional load" }
     if {[llength [$register getBTerms]]} { flow_fail "[$register getName] reaches a port" }
     set point [center $flop]
-    set reset_net [nearest_reset $point]
 
     set gated [make_net "$scope/${signal}_gated_n"]
     set gate [make_cell "$scope/${signal}_reset_gate" $gate_master [list A $register B $reset_net Y $gated]]
@@ -158,10 +143,19 @@ foreach handshake $handshakes {
     # moved loads, so it is routed again too.
     lappend crossed {*}$conflicts $register
     lappend gates $gate
-    puts [format "eco: %-40s gate at %s, %d loads moved, reset %s, M2 crossed by %d nets" [$flop getName] \
-        [join [lmap v [$gate getLocation] {microns $v}] ,] [llength $moved_loads] [$reset_net getName] \
-        [llength $conflicts]]
+    puts [format "eco: %-40s gate at %s, %d loads moved, M2 crossed by %d nets" [$flop getName] \
+        [join [lmap v [$gate getLocation] {microns $v}] ,] [llength $moved_loads] [llength $conflicts]]
 }
+
+set point [center $stage]
+lassign $point x y
+set window [list [expr {$x - $window_half}] [expr {$y - $window_half}] [expr {$x + $window_half}] [expr {$y + $window_half}]]
+occupy $window
+set conflicts [place_clear $reset_buffer $point $window [held_boxes $window]]
+lappend crossed {*}$conflicts
+lappend gates $reset_buffer
+puts [format "eco: %-40s buffer at %s, M2 crossed by %d nets" [$stage getName] \
+    [join [lmap v [$reset_buffer getLocation] {microns $v}] ,] [llength $conflicts]]
 
 global_connect
 check_placement -verbose
