@@ -31,8 +31,8 @@ eval [string range $eco_text 0 $gates_at]
 
 # Each handshake register has only QN. Its loads move to a new net, the
 # OR of QN and the core reset, so the port and every use inside read the
-# register low in reset. The next flip-flop of its scan chain stays on
-# QN, so the chains are those of release 1.2.
+# register low in reset. The path to the next flip-flop of its scan chain
+# stays on QN, so the chains are those of release 1.2.
 set gate_master OR2x2_ASAP7_75t_L
 set handshakes {
     u_run_buffer/run_ready
@@ -99,6 +99,23 @@ proc m2_conflicts {inst held} {
     return [lsort -unique $nets]
 }
 
+# A load that reaches only scan inputs, directly or through hold
+# buffers, stays on QN. Run X3 moved a hold buffer of chain 2 to its
+# gate, whose reset input then broke the chain in the shift mode.
+proc scan_only {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [master_of $inst]]} { return 0 }
+    set net [output_net $inst]
+    if {[llength [$net getBTerms]]} { return 0 }
+    set loads [signal_loads $net]
+    if {![llength $loads]} { return 0 }
+    foreach load $loads {
+        if {![scan_only $load]} { return 0 }
+    }
+    return 1
+}
+
 set gates {}
 set crossed {}
 set window_half [dbu 12]
@@ -114,8 +131,12 @@ foreach handshake $handshakes {
     set signal [file tail $handshake]
     set register [pin_net $flop QN]
     set moved_loads {}
+    set scan_loads 0
     foreach iterm [signal_loads $register] {
-        if {[[$iterm getMTerm] getName] eq "SI"} continue
+        if {[scan_only $iterm]} {
+            incr scan_loads
+            continue
+        }
         lappend moved_loads $iterm
     }
     if {![llength $moved_loads]} { flow_fail "[$register getName] has no functional load" }
@@ -143,8 +164,8 @@ foreach handshake $handshakes {
     # moved loads, so it is routed again too.
     lappend crossed {*}$conflicts $register
     lappend gates $gate
-    puts [format "eco: %-40s gate at %s, %d loads moved, M2 crossed by %d nets" [$flop getName] \
-        [join [lmap v [$gate getLocation] {microns $v}] ,] [llength $moved_loads] [llength $conflicts]]
+    puts [format "eco: %-40s gate at %s, %d loads moved, %d scan loads kept, M2 crossed by %d nets" [$flop getName] \
+        [join [lmap v [$gate getLocation] {microns $v}] ,] [llength $moved_loads] $scan_loads [llength $conflicts]]
 }
 
 set point [center $stage]
