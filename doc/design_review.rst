@@ -586,9 +586,9 @@ a fault of the first repair, found in run X2.
        a neighbour ready during a reset, because the bench cleared the
        neighbours' pins while ``rst_n`` was low.
      - High
-     - Each handshake is ANDed with the inverted core reset at the port
-       and at every use inside its unit (Sort Slice Release 1.3 Change
-       Plan, section 1).
+     - Each handshake is ANDed with the second stage of the core reset
+       synchronizer at the port and at every use inside its unit (Sort
+       Slice Release 1.3 Change Plan, section 1; RV-22).
      - Testbench run ``reset_handshakes``, which fails on release 1.2's
        RTL for each of the five handshakes (``make reset-runs-fail``);
        equivalence and ``rtl`` on the ECO block

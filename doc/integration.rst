@@ -107,7 +107,7 @@ Core L                          198.72 um square less the notch,
 
 The 14 macros are placed as listed below, by the lower-left corner of each
 macro (run P8). The kit has no layout
-for either SRAM, so their cells are empty in the slice's GDS (section 11).
+for either SRAM, so their cells are empty in the slice's GDS (section 12).
 
 ================================= ================== ====== ======== ========
 Instance                          Master             Orient x (um)   y (um)
@@ -707,7 +707,31 @@ from another reference register once the gated macro pins arrive later
 (run W4's record, section 6). The ``clk`` skew is 94.5 ps at SS and 67.8
 ps at FF.
 
-11. Known Limits
+11. Release 1.3
+===============
+
+Release 1.3 holds the stream handshakes low from the edge at which the
+core reset acts, by an ECO on release 1.2's routed block (Sort Slice
+Release 1.3 Change Plan). It was signed off in run X5 (commit
+ae063c7), and its hand-off views are written from its own database
+(``make reset-handoff``, build/reset/sort_slice/handoff). Ports, pins,
+outline, clocks, port budgets and the register map are those of release
+1.2. For integration the changes are these:
+
+- ``run_ready``, ``load_ready``, ``suffix_rsp_ready``, ``suffix_req_valid``
+  and ``gather_valid`` are low from the second rising ``clk`` edge after
+  ``rst_n`` falls, so the neighbours see no transfer from the third edge
+  until the core leaves reset (section 4).
+- The constraints bound ``presetn`` into the core's copy of the APB reset
+  to 6.25 ns (section 4), and the hand-off constraints carry that bound.
+  Every release was signed off again with it (run X1 for releases 1.0 to
+  1.2).
+- Each of the five handshakes now also depends on the core reset
+  synchronizer's second stage, a register on the core clock, through one
+  OR2. The port timing and skew of release 1.3 are given in its run
+  record (runs/reset_x1.rst).
+
+12. Known Limits
 ================
 
 The items below are open or rest on estimates.
@@ -745,7 +769,9 @@ Chain order                      Set again by each layout. The chain report
                                  among the hand-off views
 Sign-off                         Release 1.0 (run R9, pass B), release
                                  1.1 (run E4) and release 1.2 (runs W4
-                                 and W5): SIGNOFF PASS. The project's
+                                 and W5): SIGNOFF PASS, again under the
+                                 ``presetn`` bound in run X1. Release 1.3
+                                 (runs X3 and X5): SIGNOFF PASS. The project's
                                  global-route slack check fails on 6 of
                                  500 endpoints of release 1.0
                                  (signoff/pending); the flow's estimate,

@@ -264,14 +264,14 @@ that path.
 The goals below were written for 14 gates before run W1, and stand
 unchanged for the 10 gates of release 1.2.
 
-==================================================== ====== ======= =======
-Item                                                 Added  Removed Resized
-==================================================== ====== ======= =======
+==================================================== ======= ======= =======
+Item                                                 Added   Removed Resized
+==================================================== ======= ======= =======
 Clock gates, one a macro (10 in release 1.2)         14
-Macro clock buffers that the gates replace                  14
-Repair of touched paths (hold buffers, resizing)     up to 6        up to 6
-Total, the goals of the ECO's sign-off               20     14      6
-==================================================== ====== ======= =======
+Macro clock buffers that the gates replace                   14
+Repair of touched paths (hold buffers, resizing)     up to 6         up to 6
+Total, the goals of the ECO's sign-off               20      14      6
+==================================================== ======= ======= =======
 
 No released cell moves (goal 0). A repair swaps a cell's flavour first,
 since the flavours share footprint and pins and no wire moves.

@@ -107,6 +107,11 @@ W2    10 gates in their modules     extracted 15.8       0.0       2.2 FF    -  
 W3    Gates on clear M2 sites       sign-off  15.8       0.0       3.2 FF    -                  0     17,622     work tree
 W4    Release 1.2, clean checkout   sign-off  15.8       0.0       3.2 FF    -                  0     17,622     d7af1dc
 W5    Three releases, release bars  sign-off  15.8       0.0       3.2 FF    -                  0     17,622     546745f
+X1    Releases 1.0 to 1.2 again     sign-off  15.8       0.0       3.2 FF    -                  0     17,622     179aa71
+X2    Release 1.3, reset tree gates sign-off  -          -         -         -                  -     17,623     6c1f904
+X3    Gates on the sync's register  sign-off  15.8       0.0       3.2 FF    -                  0     17,623     8dcc502
+X4    Release bars on run X3        sign-off  -          -         -         -                  -     17,623     cf90317
+X5    Chains kept, release bars     sign-off  15.8       0.0       3.2 FF    -                  0     17,623     ae063c7
 ===== ============================= ========= ========== ========= ========= ================== ===== ========== ==========
 
 \* Runs C5 and R8 were made from commits on a build machine that stopped
@@ -182,3 +187,5 @@ afterwards (W3's unchanged, as d7af1dc).
 - Runs W1 to W5, release 1.2's macro clock gating, and trial scripts macro_clock_arrival.tcl,
   leaf_swap.tcl, gate_m2_conflicts.tcl and macro_duty.py: power_w4.rst; the gates:
   power_region.png
+- Runs X1 to X4, releases 1.0 to 1.2 under the presetn bound and release 1.3's handshake
+  gates: reset_x1.rst; the new cells: reset_region.png

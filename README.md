@@ -2,9 +2,10 @@
 
 | Release | Commit | Change | Run | Verdict | Open items |
 |---|---|---|---|---|---|
-| 1.0 | 49067a5 | The block, RTL to GDS | R9 (pass B), again in E4, W4 and W5 | SIGNOFF PASS (27 checks), and under the release bars (28) | Global-route slack check, 6 of 500 endpoints beyond 40 ps (signoff/pending) |
-| 1.1 | ceba210 | Report and status registers follow the core, ECO on release 1.0 | E4, again in W4 and W5 | SIGNOFF PASS (28), and under the release bars (29) | None of its own |
-| 1.2 | 546745f | Gather bank and index buffer macro clocks gated by their enables, ECO on release 1.1 | W4, W5 | SIGNOFF PASS (28 checks), and under the release bars (29) | The run buffer's four macros stay ungated |
+| 1.0 | 49067a5 | The block, RTL to GDS | R9 (pass B), again in E4, W4, W5 and, with release 1.3's constraints, X1 | SIGNOFF PASS (27 checks), and under the release bars (28) | Global-route slack check, 6 of 500 endpoints beyond 40 ps (signoff/pending) |
+| 1.1 | ceba210 | Report and status registers follow the core, ECO on release 1.0 | E4, again in W4, W5 and X1 | SIGNOFF PASS (28), and under the release bars (29) | None of its own |
+| 1.2 | 546745f | Gather bank and index buffer macro clocks gated by their enables, ECO on release 1.1 | W4, W5, again in X1 | SIGNOFF PASS (28 checks), and under the release bars (29) | The run buffer's four macros stay ungated |
+| 1.3 | ae063c7 | Stream handshakes low on the edge at which the core reset acts, ECO on release 1.2; `presetn` into the core bounded to one core period | X3, X5 | SIGNOFF PASS (28 checks, X3), and under the release bars (29, X5) | None of its own |
 
 The sort slice is the key-prefix merge sort and payload gather block of a
 columnar analytics accelerator, built in ASAP7 at 800 MHz. It takes batches
@@ -26,7 +27,11 @@ commit ceba210; run E4 signed it off, SIGNOFF PASS and SIGNOFF PASS under
 the release bars (see Release 1.1 below). Release 1.2, an ECO on release
 1.1 that gates the gather banks' and the index buffer's macro clocks, is
 commit 546745f; runs W4 and W5 signed it off at 58.47 mW against a goal
-of 60.0 mW (see Release 1.2 below).
+of 60.0 mW (see Release 1.2 below). Release 1.3, an ECO on release 1.2
+that holds the stream handshakes low on the edge at which the core reset
+acts, is commit ae063c7. It comes with the locked constraints that bound
+`presetn` into the core to one core period, under which run X1 signed
+off releases 1.0 to 1.2 again (see Release 1.3 below).
 
 ![Sort slice, routed](runs/final.png)
 
@@ -96,11 +101,14 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/sort_slice.toml --only lock,design,bench,coverage,mutants`.
 CI (`.ci/run`) runs it beside the bench, coverage and mutants of releases
-1.1 and 1.2 on their patched copies (`make eco-test power-test`), then the
-four-state X check of each release (`make xcheck xcheck-fails`,
-`eco-xcheck eco-xcheck-fails`, `power-xcheck power-xcheck-fails`), the
-batch-number wrap run (`make wrap-test wrap-test-fails`, `eco-wrap-test`,
-`power-wrap-test`) and the flow through global placement and the scan stitch, with the
+1.1 to 1.3 on their patched copies (`make eco-test power-test
+reset-test`), then the four-state X check of each release (`make xcheck
+xcheck-fails`, `eco-xcheck eco-xcheck-fails`, `power-xcheck
+power-xcheck-fails`, `reset-xcheck reset-xcheck-fails`), release 1.3's
+reset handshake run on release 1.2's RTL, which must fail (`make
+reset-runs-fail`), the batch-number wrap run (`make wrap-test
+wrap-test-fails`, `eco-wrap-test`, `power-wrap-test`, `reset-wrap-test`)
+and the flow through global placement and the scan stitch, with the
 placement checks, the early sign-off of the placed database and the
 floorplan and scan check with its planted failures (`make ci-flow`).
 
@@ -318,8 +326,7 @@ ps later at FF and broke hold and the clock window (run W1). The patch is
 eco/power.patch, applied on top of release 1.1's, and `make power-source`,
 `power-synth`, `power-layout`, `power-final`, `power-test`,
 `power-handoff`, `power-picture` and `signoff-1.2` build and check it
-(eco/power.mk). `make signoff` builds the three releases and signs them
-off side by side, five sign-off jobs each. Release 1.2's hand-off views
+(eco/power.mk). Release 1.2's hand-off views
 are those of `make power-handoff` (build/power/sort_slice/handoff).
 
 Run W4 (runs/power_w4.rst) is `make signoff THREADS=8 SIGNOFF_ARGS=--record`
@@ -352,6 +359,88 @@ own check of the three passed but release 1.0's listed slack check.
 | Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF PASS (28 checks, W4), and under the release bars (29, W5) | SIGNOFF PASS (28), and under the release bars (29) |
 
 ![Release 1.2, gates framed](runs/power_region.png)
+
+## Release 1.3
+
+Release 1.3 is commit ae063c7. It holds `run_ready`, `load_ready`,
+`suffix_rsp_ready`, `suffix_req_valid` and `gather_valid` low from the
+edge at which the core's synchronous reset is asserted, so that no
+transfer completes while the logic behind a port is in reset (Sort Slice
+Release 1.3 Change Plan; Sort Slice Interface, sections 4.2 and 8;
+integration notes, section 4). Each handshake register now reaches its
+port and every use inside its unit through an OR2 with the second stage
+of the core reset synchronizer, which is the core reset in the functional
+mode and, unlike the units' reset, has no test bypass. It is an ECO on
+release 1.2's routed database: 6 cells added (an OR2 beside each
+register and one buffer beside the synchronizer stage), on sites with no
+released M2 near their pins, no cell removed, resized or moved, and
+12 nets routed again. The patches are eco/reset.patch (RTL) and
+eco/reset_tb.patch (the testbench run `reset_handshakes`), applied on top
+of release 1.2's, and `make reset-source`, `reset-synth`, `reset-layout`,
+`reset-final`, `reset-test`, `reset-runs-fail`, `reset-handoff`,
+`reset-picture` and `signoff-1.3` build and check it (eco/reset.mk). The
+ECO script, eco/reset_gates.tcl, runs the steps of release 1.2's script
+before and after its gate step from that script's text, so both ECOs
+route, fill and report alike. Every ECO of releases 1.1 and 1.2 stays in
+the build, because release 1.3 is made on their result. `make signoff`
+builds the four releases and signs them off side by side, four sign-off
+jobs each. Release 1.3's hand-off views are those of `make reset-handoff`
+(build/reset/sort_slice/handoff).
+
+The same release takes the locked constraints, which bound the path from
+`presetn` into the core's copy of the APB reset to 6,250 ps, the input
+budget plus one core period. Sign-off's setup report of the functional
+mode (timing/func/CORNER/setup.rpt) shows that path, `presetn` to
+`u_apb_reset_to_core/stage1`, with +1.03 ns of slack at SS in every release (+1.08 at TT, +1.11 at FF).
+
+The runs are recorded in runs/reset_x1.rst.
+
+- Run X1 is the steps of `make signoff THREADS=8` from a clean checkout of
+  179aa71, each sign-off started once its release was built. Releases 1.0,
+  1.1 and 1.2 gave SIGNOFF PASS under the release bars (28, 29 and 29
+  checks), after their exception figures had been renewed in
+  runs/signoff.csv for the new bound, and every own check passed but
+  release 1.0's listed slack check. Its release 1.3 ECO stopped on two M2
+  shorts at a gate's output pin.
+- Run X2 is `make signoff-1.3 SIGNOFF_ARGS=--record` from a clean checkout
+  of 6c1f904, whose ECO counts released M2 near a gate's pins as a
+  conflict of its site and routed clean. Sign-off failed the shift mode's
+  output budgets by up to 0.60 ns: the gates took the units' reset, whose
+  test bypass made a path from `rst_n` to three ports. The run was
+  stopped.
+- Run X3 is `make signoff-1.3 SIGNOFF_ARGS=--record` from a clean checkout
+  of 8dcc502, whose gates take the synchronizer's register stage. It gave
+  SIGNOFF PASS (28 checks) and wrote release 1.3's record, but the shift
+  simulation and the floorplan check failed on chain 2: a hold buffer
+  between a handshake register and the next scan input had been moved to
+  the gate. Run X4, under the release bars on the same block, was stopped.
+- Run X5 is `make signoff-1.3 SIGNOFF_ARGS=--release` from a clean
+  checkout of ae063c7, whose ECO keeps every load that reaches only scan
+  inputs on the register. It gave SIGNOFF PASS under the release bars (29
+  checks) against run X3's record. Every own check of release 1.3 passed.
+
+The targets of release 1.3 against release 1.2 are given below.
+
+| Target | Limit | Release 1.3 (run X5) | Release 1.2 (run X1) |
+|---|---|---|---|
+| Stream handshakes after a core reset | no transfer while the core is in reset | low from the second `clk` edge after `rst_n` falls; run `reset_handshakes` passes, and fails on release 1.2's RTL for all five | high until the third edge |
+| `presetn` into the core's synchronizer | 6,250 ps | +1.03 ns at SS, +1.08 at TT, +1.11 at FF | +1.03, +1.08, +1.11 ns |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | +15.8 ps at SS, +234.9 at TT, +302.7 at FF (func); shift +2.31 ns at SS | same |
+| Hold at SS, TT and FF | >= 0 | +11.3 ps at SS, +11.1 at TT, +3.2 at FF, both modes | same |
+| Power at TT, func, workload run | <= 60.0 mW (goal) | 58.47 mW | 58.47 mW |
+| Coverage | 90% of lines and branches | 947 of 947 lines, 386 of 386 branches (patched bench) | same |
+| Mutants | 85% all, 70% in control | 30 of 30, 18 of 20 | same |
+| Batch interval, 512 rows, 4 columns | <= 1,300 cycles | 816 cycles | 816 cycles |
+| ECO goals | change plan, section 5 | 6 cells added (<= 10), 0 removed, 0 resized (<= 5), 0 moved, 12 nets rerouted (<= 30) | - |
+| Frozen layout | ports, pins, pin order, outline, placement | 0 changes | - |
+| Static IR drop per rail | <= 3% | 1.06% (7.43 mV) | 1.06% |
+| Clock insertion and skew | specification, section 8 | clk 286.2 to 380.8 ps at SS (skew 94.5, limit 100), 178.5 to 246.3 ps at FF (67.8, limit 70); pclk skew 11.4 and 7.8 ps | same |
+| Clock slew at TT, port registers | 60 ps; 62.5 ps of the mean | 53.4 ps; port registers within 34.7 ps at SS | same |
+| DRC, LVS, routing, gate-level simulation, equivalence, rtl | pass | pass (routing 0 markers, 0 shorts; 10,066 registers proved) | pass |
+| Sign-off at SS, TT and FF with OCV | SIGNOFF PASS | SIGNOFF PASS under the release bars (29 checks, X5); SIGNOFF PASS (28, X3, before the chain repair) | under the release bars (29, X1) |
+| Own checks | pass | all pass: X check, wrap run, failing run on release 1.2's RTL, shift simulation, SLVT share, floorplan, clock check, hand-off, each with its planted failures (X5) | all pass (X1) |
+
+![Release 1.3, new cells framed](runs/reset_region.png)
 
 ## Release
 
